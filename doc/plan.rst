@@ -1,0 +1,321 @@
+Hornsea-DQC design plan
+=======================
+
+Hornsea-DQC computes the DEEP quotient of a STARK trace one row at a time. For row r at domain point x with base
+field columns f_j(x), j = 0 .. C-1, it returns
+
+    q = q_in + (sum of alpha_j * f_j(x) - S) * (x - z)^-1
+
+in the quartic extension F_p[X]/(X^4 - 11) of BabyBear. It is one flat ASAP7 hard macro, top module
+``hornsea_dqc``, with eight SRAM macros, signed off at 1.06 GHz (943 ps) at SS, 0.63 V, 100 C. The port-level
+behaviour is in doc/interface.rst. This page is the implementation specification.
+
+Arithmetic
+----------
+
+p = 2^31 - 2^27 + 1 = 0x78000001. Inside the block a base-field element is 31 bits and always canonical; an
+extension element is four limbs, low limb first (``dqc_pkg::ext_t``). 11 is a quadratic non-residue and p = 1
+mod 4, so X^4 - 11 is irreducible.
+
+Base-field multiplier
+~~~~~~~~~~~~~~~~~~~~~
+
+``dqc_bb_mul`` is a five-stage pipeline (``MUL_LATENCY`` = 5) from its input registers to its output register:
+
+1. two partial products, a * b[15:0] and a * b[30:16];
+2. their sum x = a * b, 62 bits;
+3. a Barrett quotient estimate, qe = floor((x >> 29) * mu >> 35) with mu = floor(2^64 / p) = 0x22222221D;
+4. r = x - qe * p, taken modulo 2^34 (r is below 3p);
+5. the final conditional subtractions of p and 2p.
+
+It takes an input valid and a hold input (the freeze) and gates each stage's registers by that stage's valid.
+
+Extension product
+~~~~~~~~~~~~~~~~~
+
+Every extension product uses two-level Karatsuba: nine base products P0..P8 of the operand expansions
+[a0, a1, a0+a1, a2, a3, a2+a3, a0+a2, a1+a3, a0+a1+a2+a3] (likewise for b), then
+
+- r0 = P0 + 11 (P7 - P1 - P4 + P3)
+- r1 = P2 - P0 - P1 + 11 (P5 - P3 - P4)
+- r2 = P1 + P6 - P0 - P3 + 11 P4
+- r3 = P8 - P6 - P7 - P2 + P0 + P1 - P5 + P3 + P4
+
+The recombination takes two register stages: signed multi-operand sums without reduction, then one reduction
+modulo p of each limb.
+
+Units and data flow
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Holds
+   * - row ingress
+     - ``dqc_row_ingress``
+     - skid buffer, beat to column split, range and TLAST checks, point FIFO to the inverter
+   * - column combiner
+     - ``dqc_column_combiner``
+     - two base-field multipliers, the alpha SRAMs, four-limb accumulator, subtract S, row-sum output
+   * - batch inverter
+     - ``dqc_batch_inverter``
+     - frame scheduler, N base-field multipliers with the Karatsuba network, point, prefix and row-sum SRAMs,
+       forward and backward chains, ``dqc_ext_inverse``
+   * - quotient stage
+     - ``dqc_quotient_stage``
+     - partial-quotient skid, t buffer, final add, two-entry output skid, AXI4-Stream master
+   * - register file and sequencer
+     - ``dqc_apb_bridge``, ``dqc_regfile``, ``dqc_pass_sequencer``
+     - APB front end in ``pclk``, register file and pass control in ``clk``
+   * - stall control
+     - ``dqc_stall_ctrl``
+     - registered TREADY and the freeze copies
+
+Shared leaves: ``dqc_pkg``, ``dqc_bb_mul``, ``dqc_sram_256x128``, ``dqc_sram_256x32``, ``dqc_sram_128x64``,
+``dqc_clock_gate``, ``dqc_sync`` and ``dqc_reset_sync``.
+
+Internal handshakes
+~~~~~~~~~~~~~~~~~~~
+
+Every valid/ready pair below transfers on a rising edge where both are 1, as AXI4-Stream does.
+
+.. list-table::
+   :header-rows: 1
+
+   * - From
+     - To
+     - Signals
+     - Meaning
+   * - ingress
+     - combiner
+     - ``column_valid``, ``column_ready``, ``column_value``, ``column_last``
+     - one canonical column; ``column_last`` on column C-1 of a row
+   * - ingress
+     - inverter
+     - ``point_valid``, ``point_ready``, ``point_x``
+     - x of the next row, in row order
+   * - combiner
+     - inverter
+     - ``rowsum_valid``, ``rowsum_ready``, ``rowsum_value``
+     - num = sum - S of the next row, in row order; ``rowsum_ready`` is a one-cycle pulse in the row-sum write slot
+   * - inverter
+     - quotient stage
+     - ``t_valid``, ``t_value``
+     - t = num * (x - z)^-1 of the next row in output order, a one-cycle pulse; no ready
+   * - quotient stage
+     - inverter
+     - ``t_taken``
+     - a one-cycle pulse for each t removed from the t buffer; returns one credit
+   * - quotient stage
+     - stall control
+     - ``quot_valid_next``
+     - the next state of the output stage's TVALID register
+   * - ingress, quotient stage
+     - sequencer
+     - ``row_accepted``, ``quotient_sent``
+     - one-cycle pulses per row taken and per quotient transferred
+   * - regfile
+     - combiner
+     - ``alpha_write``, ``alpha_bank``, ``alpha_address``, ``alpha_data``
+     - one 64-bit alpha word, written only while no pass is busy
+
+``pass_start`` is a one-cycle pulse when START is accepted; every unit clears its counters on it.
+``pass_active`` is 1 from that pulse until the last quotient has been transferred. ``num_columns``,
+``num_batches``, ``point_z`` and ``sum_s`` hold still while ``pass_active`` is 1.
+
+Row ingress
+~~~~~~~~~~~
+
+A two-entry skid buffer with a registered TREADY sits outside the freeze. TREADY is 1 only while the pass is
+active, fewer than NUM_BATCHES x 256 rows have been accepted, and the buffer has room after the current cycle.
+Behind it, the splitter hands out the beat's column 2k and then 2k+1 (only 2k on the last beat of an odd row),
+reduced and range-checked, and pushes x into a four-entry point FIFO on the row's first beat. A beat leaves the
+skid only when its columns can go and, on a first beat, the point FIFO has room.
+
+Column combiner
+~~~~~~~~~~~~~~~
+
+A column takes two cycles. Alpha banks 0 and 1 are read at address j in the column's first cycle. In the first
+issue cycle multiplier 0 forms f_j * alpha_j,0 and multiplier 1 f_j * alpha_j,1; in the second, limbs 2 and 3.
+Each product is tagged with its limb and with first and last column flags through a shift register of
+``MUL_LATENCY`` stages. Four accumulators add the products modulo p; a first-column product loads its
+accumulator instead. The last-column products complete the row's sum, which the next stage turns into
+num = sum - S and posts in a row-sum register towards the inverter. The next row starts without a gap, so a row
+takes 2C cycles. The combiner stalls only when the posted register is still full.
+
+Batch inverter
+~~~~~~~~~~~~~~
+
+The inverter works on batches of 256 rows. With d_i = x_i - z, the forward pass forms prefix products, one
+extension inversion is done per batch, and the backward pass recovers each d_i^-1 and forms t_i = num_i * d_i^-1.
+
+Each batch is split into two sub-chains, even rows and odd rows. The even prefix is P_i = d_0 d_2 ... d_i, the
+odd one P_i = d_1 d_3 ... d_i, so P_i = P_{i-2} d_i with P_{-2} = P_{-1} = 1. ``dqc_ext_inverse`` takes P_254 and
+P_255, inverts their product once by tower decomposition (F_p4 to F_p2 to F_p, with the base inverse by Fermat's
+exponent p - 2) on its own small multiplier, and returns inv_254 = (P_254 P_255)^-1 P_255 and inv_255 =
+(P_254 P_255)^-1 P_254, the inverses of the two sub-chain prefixes. Its latency, under 1,000 cycles, only delays
+the start of each backward pass.
+
+Backward row k (255 down to 0) takes inv_k, the inverse of P_k, and forms
+
+- BDINV: d_k^-1 = P_{k-2} inv_k (P_{k-2} from the prefix SRAM, 1 for k < 2);
+- BINV: inv_{k-2} = d_k inv_k (d_k rebuilt from the point SRAM; not issued for k < 2).
+
+Frames
+^^^^^^
+
+The N multipliers (parameter ``MULTIPLIERS``, planned 3, accepted 2 to 4) work in frames of F = ceil(36/N)
+cycles: 18, 12 and 9 for N = 2, 3 and 4. A frame issues four extension products from one static table: product
+slot s = c N + m (cycle c of the frame, multiplier m) runs product e = floor(s / 9), base product k = s mod 9.
+
+.. list-table::
+   :header-rows: 1
+
+   * - e
+     - Product
+     - Operands
+     - Result
+   * - 0
+     - BDINV of backward row k
+     - P_{k-2} (snapshot), inv_k (register)
+     - d_k^-1, for QUOT in the next frame
+   * - 1
+     - BINV of backward row k
+     - d_k (snapshot), inv_k (register)
+     - inv_{k-2}, for row k-2 two frames later
+   * - 2
+     - FWD of forward row i
+     - P_{i-2} (register), d_i (snapshot)
+     - P_i, to the prefix SRAM and the sub-chain register
+   * - 3
+     - QUOT of the previous frame's backward row
+     - num (snapshot), d^-1 (register)
+     - t, to the quotient stage
+
+Each product's operands are registered one cycle before issue (selection and Karatsuba pre-sums), so a result
+lands 1 + ceil-span + ``MUL_LATENCY`` + 2 cycles after its first issue cycle. With the order above, every
+result is in its register before its first use, with at least one cycle to spare for N = 2, 3 and 4.
+
+Frame pipeline
+^^^^^^^^^^^^^^
+
+At cycle 0 of frame n the scheduler decides the work of frame n+1 and registers it:
+
+- FWD goes when the point FIFO has an x, the row's global index g = 256 b + r satisfies g < released + 512,
+  and, for rows 0 and 1 of a batch after the first, the previous batch's P_254 and P_255 have been taken by
+  ``dqc_ext_inverse``. The x is popped at once.
+- Backward row k of batch b goes when batch b's inverse is ready (for its first two rows), all 256 row sums of
+  batch b have been written, and a t credit is free (four credits, one per t buffer entry).
+- QUOT goes whenever the current frame n ran a backward row.
+
+During frame n the SRAM reads for frame n+1 happen at fixed cycles: point at cycle 1, prefix at cycle 2,
+row sum at cycle 3. Each read lands in a capture register on the following cycle. At the end of frame n the
+captured words and the popped x move into the snapshot registers that frame n+1 issues from. Writes also have
+fixed cycles: point at F-3 (the x of the FWD decided at cycle 0), prefix at F-2 (the FWD result of the previous
+frame) and row sum at F-1 (``rowsum_ready``). Reads and writes of one SRAM thus never share a cycle.
+
+``released`` counts the rows whose row sum has been read for QUOT; by then every slot of that row in all three
+SRAMs has been read. A write of global row g goes only when g < released + 512, which covers the point, prefix
+and row-sum writes with one comparison.
+
+The frame counter, the scheduler, the multiplier pipelines and ``dqc_ext_inverse`` all hold while the freeze is 1.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM
+     - Macro
+     - Size (um)
+     - Use
+   * - prefix 0, 1
+     - ``fakeram_256x128``
+     - 16.72 x 84.0
+     - sub-chain prefix products, written forward, read backward
+   * - row sum 0, 1
+     - ``fakeram_256x128``
+     - 16.72 x 84.0
+     - num = sum - S, written by the combiner, read by QUOT
+   * - point 0, 1
+     - ``fakeram7_256x32``
+     - 8.36 x 42.0
+     - x, written at FWD, read backward to rebuild d
+   * - alpha 0, 1
+     - ``fakeram7_128x64``
+     - 16.72 x 21.6
+     - alpha_j limbs 0 and 1 in alpha 0, limbs 2 and 3 in alpha 1
+
+All are single-port with one cycle of read latency. Batch b uses bank b mod 2. The backward pass frees a bank's
+slots in descending row order, so the next batch that uses the bank writes them in that order: row r sits at
+address r on even uses of the bank (b mod 4 < 2) and at 255 - r on odd uses (``dqc_pkg::slot_address``).
+
+The kit's behavioural models OR each write into the old word, and ``fakeram7_128x64`` ships none. Our own models
+in tb/sram/ overwrite on a write and leave the read data unknown after any edge with the enable low. They serve
+the RTL and netlist simulations alike.
+
+Stall
+-----
+
+The freeze is the registered ``m_axis_q_tready`` low while a quotient waits in the output stage
+(``m_axis_q_tvalid`` registered 1). While it is 1, every pipeline register, clock gate, SRAM enable and the frame
+counter hold, so the pipeline stops on the cycle after the registered TREADY falls. The output stage pops on the
+raw TREADY and accepts a new quotient only when it holds fewer than two, so at most two quotients wait in it.
+Freezing only with a quotient waiting matters because an AXI4-Stream receiver may hold TREADY low until it sees
+TVALID. The freeze path closes in one cycle with no timing exception. ``dqc_stall_ctrl`` keeps four copies of
+both source registers, one per unit, so each copy drives a local tree.
+
+Four parts stay outside the freeze: the input skid buffers and their TREADY registers; the SRAM capture
+registers, which load on the cycle after each read, frozen or not, because a macro's output is undefined after
+an edge with its enable low; the output stage, which runs on the raw TREADY; and the APB handshake, the register
+file and the pass sequencer, so that software can always read the status during a long stall.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Name
+     - Kind
+     - What
+   * - ``clk``
+     - clock
+     - core, 943 ps
+   * - ``pclk``
+     - clock
+     - APB, 10 ns, asynchronous to ``clk``
+   * - ``func``
+     - mode
+     - ``scan_en`` = 0 and ``test_mode`` = 0 by case analysis
+   * - ``shift``
+     - mode
+     - ``clk`` and ``pclk`` both at 10 ns, ``scan_en`` = 1, ``test_mode`` = 1
+
+Both resets are asserted asynchronously at a reset synchronizer (``dqc_reset_sync``) and released after two
+edges. Every other register resets synchronously from the synchronizer's output, or has no reset where it holds
+only data behind a valid. The reset synchronizers' flip-flops are the only unscanned registers, and
+``test_mode`` bypasses them.
+
+APB crossing
+~~~~~~~~~~~~
+
+``dqc_apb_bridge`` captures each access in ``pclk`` and passes it to ``dqc_regfile`` by a four-phase request and
+acknowledge, each through a two-flop synchronizer (``dqc_sync``). Address, data, strobe and direction are held
+stable while the request is up; these hold registers have no reset and load only as the request rises. The core
+side answers in response registers (read data and error) that have no reset and load only as the acknowledge
+rises, so that neither reset can change a value while the other side samples it. After its own reset, the core
+side takes a request only once it has seen the request low. A third reset synchronizer brings the core reset into
+``pclk``, and while it reads 0 the bridge answers every access with PSLVERR.
+
+Clock gating, scan and Vt
+-------------------------
+
+Every large register group sits behind ``dqc_clock_gate``, an ICG whose test enable is ``scan_en``, enabled by its
+valid and by the freeze; synthesis infers gates for the remaining enabled registers. With both streams empty and
+a pass started, only the clock trunk, the stall control and the APB bridge toggle. Scan uses eight chains stitched
+by location after the first global placement. Chains 0 to 6 hold the ``clk`` domain and chain 7 the ``pclk``
+domain, so no chain crosses clocks. Cells are LVT, with SLVT at most 35% of cells.
