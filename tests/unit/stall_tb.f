@@ -1,0 +1,2 @@
+../../rtl/dqc_stall_ctrl.sv
+stall_tb.sv
