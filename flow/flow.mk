@@ -1,0 +1,61 @@
+# LAYOUT THROUGH PLACEMENT
+# PNR names the place-and-route binary (tools/tools.mk). OPENROAD draws the picture and runs the floorplan check.
+SYNTH_NETLIST ?= build/synth/hornsea_dqc.v
+FUNC_SDC ?= constraints/hornsea_dqc_func.sdc
+LAYOUT_DIR ?= build/layout
+PNR_THREADS ?= 4
+OPENROAD ?= openroad
+FLOW_HOME ?= /opt/orfs/flow
+
+LAYOUT_ENV = FLOW_HOME=$(FLOW_HOME) LAYOUT_DIR=$(abspath $(LAYOUT_DIR)) SYNTH_NETLIST=$(abspath $(SYNTH_NETLIST)) \
+  FUNC_SDC=$(abspath $(FUNC_SDC)) PNR_THREADS=$(PNR_THREADS) PNR_HOOK=$(PNR_HOOK)
+CHECK_ENV = FLOW_HOME=$(FLOW_HOME) FLOORPLAN_DEF=$(LAYOUT_DIR)/2_floorplan.def PLACED_DEF=$(LAYOUT_DIR)/3_place.def \
+  SCAN_CHAINS=$(LAYOUT_DIR)/scan_chains.txt
+
+FLOORPLAN_INPUTS = $(SYNTH_NETLIST) $(FUNC_SDC) flow/setup.tcl flow/floorplan.cfg flow/floorplan.tcl flow/pins.tcl \
+  flow/scan.tcl flow/pdn.tcl $(PNR_HOOK)
+PLACE_INPUTS = $(LAYOUT_DIR)/2_floorplan.odb $(FUNC_SDC) flow/setup.tcl flow/floorplan.cfg flow/pins.tcl flow/scan.tcl \
+  flow/place.tcl $(PNR_HOOK)
+
+.PHONY: floorplan place layout-picture check-floorplan test-check-floorplan layout-inputs
+
+floorplan: $(LAYOUT_DIR)/2_floorplan.odb
+place: $(LAYOUT_DIR)/3_place.odb
+layout-picture: $(LAYOUT_DIR)/3_place.png
+
+# A stage runs again only when the content of one of its inputs, or a tool's version, changes. Each .inputs file
+# holds their checksums and is rewritten only when they differ.
+$(LAYOUT_DIR)/2_floorplan.inputs: layout-inputs
+	@mkdir -p $(@D)
+	@{ echo "$(TOOL_VERSIONS)"; sha256sum $(FLOORPLAN_INPUTS); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(LAYOUT_DIR)/3_place.inputs: $(LAYOUT_DIR)/2_floorplan.odb layout-inputs
+	@{ echo "$(TOOL_VERSIONS)"; sha256sum $(PLACE_INPUTS); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(LAYOUT_DIR)/2_floorplan.odb: $(LAYOUT_DIR)/2_floorplan.inputs
+	$(if $(PNR),,$(error PNR is not set: include tools/tools.mk))
+	@echo "floorplan: $(LAYOUT_DIR)/2_floorplan.log"
+	@$(LAYOUT_ENV) $(PNR) -exit flow/floorplan.tcl > $(LAYOUT_DIR)/2_floorplan.log 2>&1 \
+	  || { tail -20 $(LAYOUT_DIR)/2_floorplan.log; exit 1; }
+	@grep -E '^(OUTLINE|BAND|MACRO|SCAN)' $(LAYOUT_DIR)/2_floorplan.log
+
+$(LAYOUT_DIR)/3_place.odb: $(LAYOUT_DIR)/3_place.inputs
+	$(if $(PNR),,$(error PNR is not set: include tools/tools.mk))
+	@echo "place: $(LAYOUT_DIR)/3_place.log"
+	@$(LAYOUT_ENV) $(PNR) -exit flow/place.tcl > $(LAYOUT_DIR)/3_place.log 2>&1 \
+	  || { tail -20 $(LAYOUT_DIR)/3_place.log; exit 1; }
+	@head -3 $(LAYOUT_DIR)/3_place.rpt
+
+# PICTURE AND CHECKS
+$(LAYOUT_DIR)/3_place.png: $(LAYOUT_DIR)/3_place.odb flow/picture.tcl
+	@QT_QPA_PLATFORM=offscreen FLOW_HOME=$(FLOW_HOME) LAYOUT_DEF=$(LAYOUT_DIR)/3_place.def LAYOUT_PNG=$@ \
+	  $(OPENROAD) -no_init -exit flow/picture.tcl > $(LAYOUT_DIR)/picture.log 2>&1 \
+	  || { tail -20 $(LAYOUT_DIR)/picture.log; exit 1; }
+
+check-floorplan: $(LAYOUT_DIR)/3_place.odb
+	$(CHECK_ENV) $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl
+
+test-check-floorplan: $(LAYOUT_DIR)/3_place.odb
+	$(CHECK_ENV) $(OPENROAD) -no_init -exit tests/check_floorplan_bad_pin.tcl

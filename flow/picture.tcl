@@ -1,0 +1,16 @@
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+read_lef $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef
+read_lef $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+foreach macro {fakeram_256x128 fakeram7_256x32 fakeram7_128x64} {
+  read_lef $platform_dir/lef/$macro.lef
+}
+read_def $::env(LAYOUT_DEF)
+
+# Cells and macros only
+set options {}
+foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8} {
+  lappend options -display_option [list "Layers/$layer" false]
+}
+lappend options -display_option {Misc/Instances/Names false}
+save_image -resolution 0.1 {*}$options $::env(LAYOUT_PNG)

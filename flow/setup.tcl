@@ -1,0 +1,69 @@
+set flow_dir [file dirname [file normalize [info script]]]
+set project_dir [file dirname $flow_dir]
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set lib_dir $platform_dir/lib/NLDM
+set layout_dir [expr {[info exists ::env(LAYOUT_DIR)] ? $::env(LAYOUT_DIR) : "$project_dir/build/layout"}]
+set design_top hornsea_dqc
+set macro_masters {fakeram_256x128 fakeram7_256x32 fakeram7_128x64}
+file mkdir $layout_dir
+source $flow_dir/floorplan.cfg
+
+# THREADS
+if {[info exists ::env(PNR_THREADS)]} {
+  set_thread_count $::env(PNR_THREADS)
+}
+
+# TECHNOLOGY AND CELLS
+read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+read_lef $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef
+read_lef $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+foreach macro $macro_masters {
+  read_lef $platform_dir/lef/$macro.lef
+}
+
+# CORNERS
+# Setup is judged at SS and hold at FF. The SRAM views come in one corner only, so each corner reads the same one.
+define_corners slow fast
+foreach {corner suffix} {slow SS fast FF} {
+  foreach group {SEQ INVBUF SIMPLE AO OA} {
+    foreach vt {LVT SLVT} {
+      foreach file [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${suffix}_nldm_2*.lib*] {
+        read_liberty -corner $corner $file
+      }
+    }
+  }
+  foreach macro $macro_masters {
+    read_liberty -corner $corner $lib_dir/$macro.lib
+  }
+}
+source $platform_dir/liberty_suppressions.tcl
+
+# Weak drives, latches, falling-edge flops and the Q-output flop stay out of every repair.
+set_dont_use {
+  *x1p*_ASAP7* *xp*_ASAP7*
+  DFFHQx4_* DFFLQ* SDFL* DHL* DLL* *DC_ASAP7*
+}
+
+# Every stage but the first starts from the previous stage's database.
+proc read_design {netlist_or_db} {
+  global design_top
+  if {[file extension $netlist_or_db] eq ".odb"} {
+    read_db $netlist_or_db
+  } else {
+    read_verilog $netlist_or_db
+    link_design $design_top
+  }
+}
+
+proc read_constraints {} {
+  global project_dir platform_dir
+  set ::clock_tree_built 0
+  set sdc [expr {[info exists ::env(FUNC_SDC)] ? $::env(FUNC_SDC) : "$project_dir/constraints/hornsea_dqc_func.sdc"}]
+  read_sdc $sdc
+  source $platform_dir/setRC.tcl
+
+  # Settings of the installed place-and-route tool, which live in tools/
+  if {[info exists ::env(PNR_HOOK)] && $::env(PNR_HOOK) ne ""} {
+    uplevel #0 [list source $::env(PNR_HOOK)]
+  }
+}
