@@ -1,0 +1,142 @@
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+
+# DESIGN
+# design.json is the one list of sources, runs and macros.
+DESIGN := design.json
+CONFIG := signoff/hornsea_dqc.toml
+design = $(shell python3 -c 'import json, sys; design = json.load(open("$(DESIGN)")); print(eval(sys.argv[1]))' '$(1)')
+
+TOP := $(call design,design["top"])
+RTL_FILES := $(call design," ".join(design["files"]))
+MACROS := $(call design," ".join(design["macros"]))
+BENCH_TOP := $(call design,design["bench"]["top"])
+BENCH_FILES := $(call design," ".join(design["bench"]["files"]))
+PERIOD_NS := $(call design,design["clocks"][0]["period_ns"])
+
+# A run's plusargs are kept as one word, with commas for spaces.
+comma := ,
+BENCH_RUNS := $(call design," ".join(run.replace(" "$(comma) "$(comma)") for run in design["bench"]["plusargs"]))
+
+BUILD := build
+STAMPS := $(BUILD)/stamps
+SYNTH_DIR := $(BUILD)/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
+FUNC_SDC := constraints/hornsea_dqc_func.sdc
+SHIFT_SDC := constraints/hornsea_dqc_shift.sdc
+LAYOUT_DIR := $(BUILD)/layout
+BENCH_DIR := $(BUILD)/bench
+BENCH_SOURCES := $(RTL_FILES) $(wildcard tb/sram/*.sv tb/cells/*.sv) $(BENCH_FILES)
+export SYNTH_NETLIST FUNC_SDC SHIFT_SDC LAYOUT_DIR
+
+include tools/tools.mk
+
+# The layout and the project's own checks run at most THREADS threads each, like every other tool run.
+BACKEND_THREADS := $(THREADS)
+CHECK_THREADS := $(THREADS)
+
+include flow/flow.mk
+include flow/backend.mk
+include scripts/checks.mk
+
+# The placed database is the last one of the flow that CI builds. The floorplan check reads these three from
+# the environment.
+PLACED_DATABASE ?= $(LAYOUT_DIR)/3_place.odb
+PLACED_DEF ?= $(LAYOUT_DIR)/3_place.def
+FLOORPLAN_DEF ?= $(LAYOUT_DIR)/2_floorplan.def
+EQ_DATABASE ?= $(PLACED_DATABASE)
+export PLACED_DEF FLOORPLAN_DEF SCAN_CHAINS
+
+# CONTENT STAMPS
+# A stamp is rewritten only when the content of its inputs or the settings change, so that make's dates follow
+# content and a stage reruns only then.
+define stamp
+	@mkdir -p $(dir $@)
+	@{ printf '%s\n' $(2); sha256sum $(1); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+$(STAMPS)/synth: FORCE
+	$(call stamp,$(RTL_FILES) $(FUNC_SDC) $(SYNTH_SCRIPT) $(DESIGN) /opt/signoff/sdc.tcl,"$(TOOL_VERSIONS)" "$(LIB_DIR)")
+
+$(STAMPS)/bench: FORCE
+	$(call stamp,$(BENCH_SOURCES) $(DESIGN),"$(TOOL_VERSIONS)" "$(shell verilator --version)")
+
+$(STAMPS)/eq: FORCE
+	$(call stamp,$(EQ_DATABASE) $(SYNTH_NETLIST) $(RTL_FILES) $(EQ_JOB) $(EQ_NETLIST_SCRIPT),"$(TOOL_VERSIONS)" "$(LIB_DIR)")
+
+FORCE:
+
+# BENCH
+# Verilator runs as sign-off does, and the simulator in four states. The bench's process is inlined into one long
+# function, which takes many minutes to optimise, so the model is compiled plainly.
+VERILATOR_DIR := $(BENCH_DIR)/verilator
+
+$(VERILATOR_DIR)/passed: $(STAMPS)/bench
+	rm -rf $(VERILATOR_DIR)
+	mkdir -p $(VERILATOR_DIR)
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style --x-initial unique --x-assign unique \
+	  --output-split-cfuncs 1000 --output-groups $(THREADS) -j $(THREADS) -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
+	  --top-module $(BENCH_TOP) --Mdir $(VERILATOR_DIR)/obj $(BENCH_SOURCES) > $(VERILATOR_DIR)/build.log 2>&1 \
+	  || { tail -20 $(VERILATOR_DIR)/build.log; exit 1; }
+	failed=0; \
+	for run in $(BENCH_RUNS); do \
+	  log=$(VERILATOR_DIR)/$$(echo $$run | tr -c 'a-zA-Z0-9_\n' '_').log; \
+	  timeout 300 $(VERILATOR_DIR)/obj/V$(BENCH_TOP) $$(echo $$run | tr ',' ' ') +period_ns=$(PERIOD_NS) > $$log 2>&1; \
+	  status=$$?; last=$$(grep -v '^- ' $$log | tail -n 1); \
+	  if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then echo "pass $$run"; \
+	  else echo "FAIL $$run ($$log)"; failed=1; fi; \
+	done; \
+	[ $$failed -eq 0 ]
+	touch $@
+
+bench-verilator: $(VERILATOR_DIR)/passed
+
+bench: bench-verilator bench-sim
+
+# SYNTHESIS AND EQUIVALENCE
+synth: $(SYNTH_NETLIST)
+
+eq: $(EQ_DIR)/passed
+
+# SIGN-OFF
+early: place
+	signoff run $(CONFIG) --early $(PLACED_DEF) -j $(THREADS) --out $(BUILD)/signoff/early
+
+early-synth: $(SYNTH_NETLIST)
+	signoff run $(CONFIG) --early $(SYNTH_NETLIST) -j $(THREADS) --out $(BUILD)/signoff/early_synth
+
+# The sign-off command first, then the project's own checks, whatever the command gave.
+signoff: final
+	status=0; signoff run $(CONFIG) -j $(THREADS) || status=1; $(MAKE) --no-print-directory checks || status=1; \
+	[ $$status -eq 0 ]
+
+# CI
+# Each step runs whatever the one before left, and the last line counts them.
+CI_DIR := $(BUILD)/ci
+SIGNOFF_FUNCTION := $(BUILD)/signoff/ci_function
+
+ci:
+	@mkdir -p $(CI_DIR); passed=0; failed=0; \
+	step() { \
+	  name=$$1; shift; echo "== $$name"; \
+	  if "$$@" > $(CI_DIR)/$$name.log 2>&1; then passed=$$((passed + 1)); echo "PASS $$name"; \
+	  else failed=$$((failed + 1)); echo "FAIL $$name"; tail -n 30 $(CI_DIR)/$$name.log; fi; \
+	}; \
+	step function signoff run $(CONFIG) --only lock,design,bench -j $(THREADS) --out $(SIGNOFF_FUNCTION); \
+	if python3 -c 'import json, sys; sys.exit(json.load(open(sys.argv[1]))["checks"]["bench"]["status"] != "pass")' \
+	    $(SIGNOFF_FUNCTION)/report.json 2> /dev/null; then \
+	  step mutants signoff run $(CONFIG) --only mutants -j $(THREADS) --out $(BUILD)/signoff/ci_mutants; \
+	else echo "== mutants: not run, since the bench does not pass yet"; fi; \
+	step synth $(MAKE) --no-print-directory synth; \
+	step place $(MAKE) --no-print-directory place; \
+	step eq $(MAKE) --no-print-directory eq; \
+	step early signoff run $(CONFIG) --early $(PLACED_DEF) -j $(THREADS) --out $(BUILD)/signoff/ci_early; \
+	step floorplan_check $(MAKE) --no-print-directory check-floorplan; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+help:
+	@echo "make bench | synth | eq | early | early-synth | ci | signoff, and the flow's floorplan | place | cts | route | final"
+
+.PHONY: help bench bench-verilator bench-sim synth eq early early-synth signoff ci FORCE
