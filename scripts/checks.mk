@@ -1,0 +1,131 @@
+# PROJECT CHECKS
+# The root Makefile gives RTL_FILES, BENCH_FILES, BENCH_TOP and PERIOD_NS from design.json.
+CHECKS_DIR ?= build/checks
+LAYOUT_DIR ?= build/layout
+SYNTH_NETLIST ?= build/synth/hornsea_dqc.v
+FUNC_SDC ?= constraints/hornsea_dqc_func.sdc
+SHIFT_SDC ?= constraints/hornsea_dqc_shift.sdc
+FINAL_DEF ?= $(LAYOUT_DIR)/final.def
+FINAL_NETLIST ?= $(LAYOUT_DIR)/final.v
+SCAN_CHAINS ?= $(LAYOUT_DIR)/scan_chains.txt
+CHECK_SPEF ?= $(CHECKS_DIR)/final.spef
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+OPENROAD ?= openroad
+SIM4 ?= tools/sim4.sh
+CHECK_THREADS ?= 4
+
+CHECKS_MAKEFILE := $(firstword $(MAKEFILE_LIST))
+CHECK_CORNERS := SS TT FF
+STALL_CORNERS := SS FF
+CELL_MODELS := $(CHECKS_DIR)/cells/asap7_cells.v
+CHECK_TARGETS := check-four-state check-scan-shift check-slvt-share check-utilization check-clock-report \
+  check-idle-ratio check-stall-paths
+
+CHECKS_ENV = FLOW_HOME=$(FLOW_HOME) PLATFORM_DIR=$(PLATFORM_DIR) CHECK_THREADS=$(CHECK_THREADS) \
+  CHECK_DEF=$(FINAL_DEF) CHECK_SPEF=$(CHECK_SPEF) SIM4=$(SIM4) OPENROAD=$(OPENROAD) CELL_MODELS=$(CELL_MODELS)
+
+.PHONY: checks test-checks $(CHECK_TARGETS) check-four-state-rtl check-four-state-netlist
+
+# Every check runs, whatever the one before gave, and the last line counts the failures.
+checks:
+	@failed=0; \
+	for target in $(CHECK_TARGETS); do \
+	  if $(MAKE) --no-print-directory -f $(CHECKS_MAKEFILE) $$target; then echo "PASS $$target"; \
+	  else echo "FAIL $$target"; failed=$$((failed + 1)); fi; \
+	done; \
+	echo "checks: $$failed of $(words $(CHECK_TARGETS)) failed"; \
+	[ $$failed -eq 0 ]
+
+# COMMON INPUTS
+# Cell models come from the kit's Liberty functions. The clock-gate models of tb/cells take precedence.
+CELL_LIBERTY = $(foreach group,SEQ INVBUF SIMPLE AO OA,$(foreach vt,LVT SLVT,\
+  $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2*.lib*)))
+CELL_LEF = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+
+$(CELL_MODELS): scripts/cell_models.tcl $(wildcard tb/cells/*.sv)
+	@mkdir -p $(@D)
+	tclsh scripts/cell_models.tcl $@ \
+	  $(foreach module,$(shell sed -n 's/^module \([A-Za-z0-9_]*\).*/\1/p' tb/cells/*.sv),-skip $(module)) \
+	  $(foreach lef,$(CELL_LEF),-lef $(lef)) $(CELL_LIBERTY)
+
+$(CHECK_SPEF): $(FINAL_DEF) scripts/extract.tcl scripts/read_layout.tcl
+	@mkdir -p $(@D)
+	$(CHECKS_ENV) CHECK_DIR=$(CHECKS_DIR) $(OPENROAD) -no_init -exit scripts/extract.tcl > $(CHECKS_DIR)/extract.log 2>&1 \
+	  || { tail -20 $(CHECKS_DIR)/extract.log; exit 1; }
+
+# FOUR-STATE SIMULATION
+check-four-state: check-four-state-rtl check-four-state-netlist
+
+check-four-state-rtl:
+	$(CHECKS_ENV) CHECK_DIR=$(CHECKS_DIR) RTL_FILES="$(RTL_FILES)" scripts/four_state_sim.sh rtl
+
+check-four-state-netlist: $(FINAL_NETLIST) $(CELL_MODELS)
+	$(CHECKS_ENV) CHECK_DIR=$(CHECKS_DIR) scripts/four_state_sim.sh netlist $(FINAL_NETLIST)
+
+# SCAN SHIFT
+check-scan-shift: $(FINAL_NETLIST) $(FINAL_DEF) $(SCAN_CHAINS) $(CELL_MODELS)
+	$(CHECKS_ENV) CHECK_DIR=$(CHECKS_DIR) SCAN_CHAINS=$(SCAN_CHAINS) scripts/scan_shift.sh $(FINAL_NETLIST)
+
+# CELLS AND AREA
+check-slvt-share: $(FINAL_DEF)
+	@mkdir -p $(CHECKS_DIR)/slvt_share
+	$(CHECKS_ENV) CHECK_DIR=$(CHECKS_DIR)/slvt_share $(OPENROAD) -no_init -exit scripts/slvt_share.tcl \
+	  > $(CHECKS_DIR)/slvt_share/slvt_share.log 2>&1; \
+	  status=$$?; grep -E '^(FIGURE|CHECK)' $(CHECKS_DIR)/slvt_share/slvt_share.log; \
+	  [ $$status -eq 0 ] && grep -q '^CHECK PASS' $(CHECKS_DIR)/slvt_share/slvt_share.log
+
+check-utilization: $(FINAL_DEF) $(SYNTH_NETLIST) flow/floorplan.cfg
+	@mkdir -p $(CHECKS_DIR)/utilization
+	$(CHECKS_ENV) CHECK_DIR=$(CHECKS_DIR)/utilization SYNTH_NETLIST=$(SYNTH_NETLIST) FLOORPLAN_CFG=flow/floorplan.cfg \
+	  $(OPENROAD) -no_init -exit scripts/utilization.tcl > $(CHECKS_DIR)/utilization/utilization.log 2>&1; \
+	  status=$$?; grep -E '^(FIGURE|CHECK)' $(CHECKS_DIR)/utilization/utilization.log; \
+	  [ $$status -eq 0 ] && grep -q '^CHECK PASS' $(CHECKS_DIR)/utilization/utilization.log
+
+# CLOCKS
+# One session for each mode and corner, since a session times one set of constraints.
+check-clock-report: $(FINAL_DEF) $(CHECK_SPEF) $(FUNC_SDC) $(SHIFT_SDC)
+	@mkdir -p $(CHECKS_DIR)/clock_report
+	@failed=0; \
+	for mode in func shift; do \
+	  sdc=$$([ $$mode = func ] && echo $(FUNC_SDC) || echo $(SHIFT_SDC)); \
+	  for corner in $(CHECK_CORNERS); do \
+	    log=$(CHECKS_DIR)/clock_report/$${mode}_$$corner.log; \
+	    $(CHECKS_ENV) CHECK_DIR=$(CHECKS_DIR)/clock_report CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECK_SDC=$$sdc \
+	      $(OPENROAD) -no_init -exit scripts/clock_report.tcl > $$log 2>&1; \
+	    status=$$?; grep -E '^(FIGURE|CHECK|worst|over|clock-path)' $$log; \
+	    if [ $$status -ne 0 ] || ! grep -q '^CHECK PASS' $$log; then failed=1; echo "see $$log"; fi; \
+	  done; \
+	done; \
+	[ $$failed -eq 0 ]
+
+# STALL PATHS
+check-stall-paths: $(FINAL_DEF) $(CHECK_SPEF) $(FUNC_SDC)
+	@mkdir -p $(CHECKS_DIR)/stall_paths
+	@failed=0; \
+	for corner in $(STALL_CORNERS); do \
+	  log=$(CHECKS_DIR)/stall_paths/$$corner.log; \
+	  $(CHECKS_ENV) CHECK_DIR=$(CHECKS_DIR)/stall_paths CHECK_CORNER=$$corner CHECK_SDC=$(FUNC_SDC) \
+	    $(OPENROAD) -no_init -exit scripts/stall_paths.tcl > $$log 2>&1; \
+	  status=$$?; grep -E '^(worst|fault|CHECK)' $$log; \
+	  if [ $$status -ne 0 ] || ! grep -q '^CHECK PASS' $$log; then failed=1; echo "see $$log"; fi; \
+	done; \
+	[ $$failed -eq 0 ]
+
+# IDLE POWER
+check-idle-ratio: $(FINAL_NETLIST) $(FINAL_DEF) $(CHECK_SPEF) $(FUNC_SDC) $(CELL_MODELS)
+	$(CHECKS_ENV) CHECK_DIR=$(CHECKS_DIR) CHECK_SDC=$(FUNC_SDC) BENCH_FILES="$(BENCH_FILES)" BENCH_TOP=$(BENCH_TOP) \
+	  PERIOD_NS=$(PERIOD_NS) scripts/idle_ratio.sh $(FINAL_NETLIST)
+
+# BAD INPUTS
+# Each generator writes a faulty copy of one input and passes only when its check fails on that copy.
+test-checks: $(FINAL_NETLIST) $(FINAL_DEF) $(SCAN_CHAINS) $(SYNTH_NETLIST) $(CHECK_SPEF) $(CELL_MODELS)
+	@mkdir -p $(CHECKS_DIR)
+	@failed=0; \
+	for test in tests/*_bad.sh; do \
+	  if $(CHECKS_ENV) CHECKS_DIR=$(CHECKS_DIR) FINAL_NETLIST=$(FINAL_NETLIST) SCAN_CHAINS=$(SCAN_CHAINS) \
+	      SYNTH_NETLIST=$(SYNTH_NETLIST) FUNC_SDC=$(FUNC_SDC) CHECK_SDC=$(FUNC_SDC) RTL_FILES="$(RTL_FILES)" \
+	      BENCH_FILES="$(BENCH_FILES)" BENCH_TOP=$(BENCH_TOP) PERIOD_NS=$(PERIOD_NS) $$test > $(CHECKS_DIR)/$$(basename $$test .sh).log 2>&1; \
+	  then echo "PASS $$test"; else echo "FAIL $$test ($(CHECKS_DIR)/$$(basename $$test .sh).log)"; failed=$$((failed + 1)); fi; \
+	done; \
+	[ $$failed -eq 0 ]

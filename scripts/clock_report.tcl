@@ -1,0 +1,150 @@
+set check_name clock_report
+source [file join [file dirname [info script]] read_layout.tcl]
+
+set mode [check_env CHECK_MODE]
+set corner [check_env CHECK_CORNER]
+read_cells
+read_corners [list $corner]
+read_final_def
+check_linked
+read_parasitics
+read_mode [check_env CHECK_SDC]
+set label ${mode}_$corner
+
+# SLEW LIMITS
+# The SDC may bound the slew of clock paths per clock. Its limits are read back from the
+# constraints as the timer holds them, so that variables and expressions in the SDC are resolved.
+set written_sdc $check_dir/clock_report_$label.sdc
+write_sdc $written_sdc
+set clock_slew_limit [dict create]
+set channel [open $written_sdc r]
+while {[gets $channel line] >= 0} {
+  if {![string match "set_max_transition*" $line]} {
+    continue
+  }
+  if {[regexp {^set_max_transition\s+-clock_path\s+(\S+)\s+\[get_clocks\s+\{?([^\]\}]*)\}?\]} $line -> limit names]} {
+    foreach name $names {
+      dict set clock_slew_limit $name $limit
+    }
+  } elseif {[string match "*-clock_path*" $line]} {
+    close $channel
+    check_fail "cannot read the clock-path limit in \"$line\""
+  }
+}
+close $channel
+
+# CLOCK TREE
+# Every pin on a net of the clock network belongs to the tree. The insertion delay is read at the
+# sinks, the clock pins of registers and macros. Dummy loads of the tree builder are not sinks.
+set tree_pins {}
+set sink_pins {}
+set clock_nets [sta::find_all_clk_nets]
+if {[llength $clock_nets] == 0} {
+  check_fail "the timer finds no clock network"
+}
+foreach net $clock_nets {
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set name "[$inst getName]/[[$iterm getMTerm] getName]"
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL" || $pin eq ""} {
+      check_fail "the timer has no pin $name"
+    }
+    lappend tree_pins $pin
+    if {[$iterm isInputSignal] && ([get_property $pin is_register_clock] || [[$inst getMaster] isBlock])} {
+      lappend sink_pins $pin
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    lappend tree_pins [sta::find_pin [$bterm getName]]
+  }
+}
+
+# INSERTION DELAY AND SKEW
+# Every sink takes the rising edge. A sink that no rising edge reaches cannot be measured.
+set figures {}
+set clocks_seen [dict create]
+set unreached {}
+foreach pin $sink_pins {
+  set clocks [get_property $pin clocks]
+  if {[llength $clocks] == 0} {
+    continue
+  }
+  set arrival [get_property $pin arrival_max_rise]
+  if {![string is double -strict $arrival] || abs($arrival) > 1e12} {
+    lappend unreached [get_full_name $pin]
+    continue
+  }
+  foreach clock $clocks {
+    dict lappend clocks_seen [get_name $clock] $arrival
+  }
+}
+if {[dict size $clocks_seen] == 0} {
+  check_fail "no clock reaches a register or macro"
+}
+foreach clock [lsort [dict keys $clocks_seen]] {
+  set arrivals [lsort -real [dict get $clocks_seen $clock]]
+  set total 0.0
+  foreach arrival $arrivals {
+    set total [expr {$total + $arrival}]
+  }
+  set mean [expr {$total / [llength $arrivals]}]
+  lappend figures \
+    ${label}_${clock}_sinks [llength $arrivals] \
+    ${label}_${clock}_insertion_min_ps [format %.1f [lindex $arrivals 0]] \
+    ${label}_${clock}_insertion_mean_ps [format %.1f $mean] \
+    ${label}_${clock}_insertion_max_ps [format %.1f [lindex $arrivals end]] \
+    ${label}_${clock}_global_skew_ps [format %.1f [expr {[lindex $arrivals end] - [lindex $arrivals 0]}]]
+}
+
+# The timer's skew between launching and capturing registers of a path, in seconds.
+foreach check {setup hold} {
+  set skew [sta::worst_clk_skew_cmd $check 0]
+  lappend figures ${label}_${check}_skew_ps [format %.1f [expr {$skew * 1e12}]]
+}
+
+# CLOCK SLEW
+set worst_slew 0.0
+set worst_pin ""
+set over {}
+foreach pin $tree_pins {
+  set slew [get_property $pin slew_max]
+  if {$slew > $worst_slew} {
+    set worst_slew $slew
+    set worst_pin [get_full_name $pin]
+  }
+  foreach clock [get_property $pin clocks] {
+    set clock_name [get_name $clock]
+    if {[dict exists $clock_slew_limit $clock_name] && $slew > [dict get $clock_slew_limit $clock_name]} {
+      lappend over [format "%s %.1f ps (limit %s, clock %s)" [get_full_name $pin] $slew \
+        [dict get $clock_slew_limit $clock_name] $clock_name]
+    }
+  }
+}
+lappend figures \
+  ${label}_sinks_without_rising_edge [llength $unreached] \
+  ${label}_tree_pins [llength $tree_pins] \
+  ${label}_clock_slew_max_ps [format %.1f $worst_slew] \
+  ${label}_clock_slew_over_limit [llength $over]
+
+write_figures $check_dir/clock_report_$label.txt $figures
+puts "worst clock slew: [format %.1f $worst_slew] ps at $worst_pin"
+if {[dict size $clock_slew_limit] == 0} {
+  puts "the $mode constraints set no clock-path slew limit"
+}
+dict for {clock limit} $clock_slew_limit {
+  puts "clock-path slew limit of $clock: $limit ps"
+}
+foreach line [lrange $over 0 19] {
+  puts "over: $line"
+}
+foreach pin [lrange $unreached 0 4] {
+  puts "no rising clock edge at $pin"
+}
+if {[llength $unreached]} {
+  check_fail "[llength $unreached] clock sinks get no rising clock edge in $mode at $corner"
+}
+if {[llength $over]} {
+  check_fail "[llength $over] clock-tree pins are over their slew limit in $mode at $corner"
+}
+puts "CHECK PASS clock_report: $mode at $corner, [llength $tree_pins] tree pins"

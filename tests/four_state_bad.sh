@@ -1,0 +1,25 @@
+#!/bin/sh
+set -u
+bad_dir=${CHECKS_DIR:-build/checks}/bad/four_state
+rm -rf "$bad_dir"
+mkdir -p "$bad_dir/rtl"
+
+files=""
+for file in $RTL_FILES; do
+  cp "$file" "$bad_dir/rtl/"
+  files="$files $bad_dir/rtl/$(basename "$file")"
+done
+
+# FAULT
+# The reset synchronizer of the copy never asserts its output, so no register is reset and the control
+# outputs stay unknown.
+sed -i 's/assign sync_rst_n = .*;/assign sync_rst_n = 1'"'"'b1;/' "$bad_dir/rtl/dqc_reset_sync.sv"
+if ! grep -q "assign sync_rst_n = 1'b1;" "$bad_dir/rtl/dqc_reset_sync.sv"; then
+  echo "four_state_bad: the reset synchronizer has changed, so no bad copy was made"
+  exit 1
+fi
+
+CHECK_DIR=$bad_dir RTL_FILES="$files" scripts/four_state_sim.sh rtl > "$bad_dir/check.log" 2>&1
+status=$?
+cat "$bad_dir/check.log"
+[ $status -ne 0 ] && grep -q '^CHECK FAIL four_state' "$bad_dir/check.log"
