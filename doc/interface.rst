@@ -225,7 +225,8 @@ must therefore write limb 0 before limb 1 and limb 2 before limb 3 of each alpha
 limb 0 (limb 2) written, whatever its j. Only alpha_0 .. alpha_{C-1} are read by a pass.
 
 Writing START with 1 starts a pass when NUM_COLUMNS is from 1 to 128, NUM_BATCHES is not 0, and z_1, z_2 and z_3
-are not all 0 (so that x - z is never 0). Otherwise the write is refused and ERROR.CONFIG is set. START sets BUSY,
+are not all 0 (so that x - z is never 0). Otherwise the write is refused and ERROR.CONFIG is set. A START
+refused for another reason (busy, partial strobe) leaves ERROR.CONFIG alone. START sets BUSY,
 clears DONE, ROWS_IN and QUOTIENTS_OUT, and opens both input streams. The pass ends when the last quotient has been
 transferred: BUSY clears and DONE sets.
 

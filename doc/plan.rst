@@ -319,3 +319,211 @@ valid and by the freeze; synthesis infers gates for the remaining enabled regist
 a pass started, only the clock trunk, the stall control and the APB bridge toggle. Scan uses eight chains stitched
 by location after the first global placement. Chains 0 to 6 hold the ``clk`` domain and chain 7 the ``pclk``
 domain, so no chain crosses clocks. Cells are LVT, with SLVT at most 35% of cells.
+
+Floorplan
+---------
+
+The block is a rectangle twice as tall as wide. The four 256x128 macros take a band across the top 84 um, the
+logic fills the rows under it, and data moves from the row and partial-quotient pins on the west side to the
+quotient pins on the east side.
+
+Outline
+~~~~~~~
+
+The core holds the synthesized cells and the eight macros at 54% utilization, and the die adds 1.08 um (four rows)
+on every side. We solve (w - 2.16)(2w - 2.16) = A for the die width w, where A is the core area, and round w up to
+0.27 um, so that both core sides fall on whole sites (0.054 um) and rows (0.27 um). Until RTL freeze the width is
+derived from each new netlist. At freeze it is pinned in ``flow/floorplan.cfg``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Rule
+     - Value
+   * - Macro area
+     - 4 x 16.72 x 84.0 + 2 x 8.36 x 42.0 + 2 x 16.72 x 21.6
+     - 7,042.5 um2
+   * - Cell area
+     - synthesized netlist, before scan
+     - 6,969.0 um2
+   * - Core area A
+     - (cells + macros) / 0.54
+     - 25,947 um2
+   * - Die
+     - w x 2w
+     - 115.56 x 231.12 um
+   * - Core
+     - die less 1.08 um on each side
+     - 113.40 x 228.96 um
+   * - Starting utilization
+     - (cells + macros) / core
+     - 53.96%
+
+The last column comes from the placement run of 2026-12-25 on that day's netlist. Scan swaps every flop for its larger
+SDFH twin during the floorplan stage and taps are added, so the floorplan's own cell area is higher. The floorplan
+check therefore counts each SDFH as the flop that it replaced.
+
+Macros
+~~~~~~
+
+- The row-sum pair takes the west half of the band, since the combiner writes it and the inverter reads it, and
+  the prefix pair, which only the inverter uses, takes the east half.
+- Row sum 0 stands flush with the west side, mirrored (MY) so that its pins face east, and row sum 1 stands
+  upright (R0) with its pins facing west. The prefix pair repeats this, with prefix 1 flush with the east side.
+  Each pair therefore faces its own channel, and no narrow strip of rows is left along the sides.
+- The pinless backs of row sum 1 and prefix 0 meet in the middle of the band, two halos apart.
+- The alpha pair stands under row sum 0 against the west side, one above the other, both mirrored so that their
+  pins face east to the combiner. The row pins start under them.
+- The point pair stands back to back under the middle of the band, in the inverter. Point 0 is upright with its
+  pins facing west, point 1 mirrored with its pins facing east. A corridor of 5.4 um between the pair and the band
+  carries the wires that cross from one half of the inverter to the other. Without it, global routing of the
+  first placed netlist overflowed on M6 beside point 1.
+- Every macro stands R0 or MY, because its pins are on M4 and need horizontal access.
+
+Channels and halos
+~~~~~~~~~~~~~~~~~~
+
+The two channels share what the band leaves, c = (core width - 4 x 16.72 - 2 x 1.08) / 2 rounded down to a
+site, which is 22.14 um at a core width of 113.40 um. Each 256x128 has 267 signal pins on its M4 edge (8 address,
+128 write data, 128 read data, enable, write and clock), one every 0.31 um, so a pair brings 534 nets into its
+channel. The vertical layers give 64 tracks per um (M3 at 0.036 um, M5 at 0.048 um and M7 at 0.064 um). After the
+supply stripes, and with half of the rest usable, a channel carries about 29 nets per um, 640 at 22.14 um. Nets
+can also leave over the macros on M5 to M7, which the macros do not obstruct. Global placement keeps cells out of
+both channels with a soft blockage, and legalization may still put a few cells there.
+
+Each macro has a halo of 1.08 um on every side, both as a placement halo and as the cut of the rows around it. It
+leaves room at the M4 pins for their escapes and for the hold buffers that the macro inputs need. Row pieces
+shorter than 14 um are removed, because the tap cells stand 25 um apart and such a piece beside a macro gets
+none. A channel must therefore be at least 16.2 um wide to hold cells at all.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Side
+     - Ports
+     - Place
+   * - west
+     - ``s_axis_row_*`` (99)
+     - upper part of the side, under the alpha pair
+   * - west
+     - ``s_axis_pq_*`` (131)
+     - lower part, down to 4 um above the corner
+   * - east
+     - ``m_axis_q_*`` (131)
+     - under prefix 1, down to 4 um above the corner
+   * - south
+     - ``clk``
+     - middle of the side
+   * - south
+     - ``scan_in[i]`` and ``scan_out[i]``, i from 0 to 6
+     - a quarter and three quarters along the i-th seventh of the core's width
+   * - south
+     - APB (85), ``pclk``, ``rst_n``, ``presetn``, ``test_mode``, ``scan_en``, ``scan_in[7]``, ``scan_out[7]``
+     - by the pin placer
+
+The west side is shared between its two streams in proportion to their pin counts. Pins use M4 and M6 on the
+west and east sides and M5 and M7 on the south side. After a first global placement the placed pins move along
+their side towards the logic that they serve, while ``clk`` and the scan ports of chains 0 to 6 stay where they are.
+
+Signals route on M2 to M7, since M1 stays with the cell pins, and clocks on M4 to M7. M8 and M9 carry only the
+supply.
+
+Power grid
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Width (um)
+     - Pitch (um)
+     - Use
+   * - M1, M2
+     - horizontal
+     - 0.018
+     - 0.54
+     - rails under every row
+   * - M5
+     - vertical
+     - 0.12
+     - 2.7
+     - stitching, and across each SRAM to pick up its M4 straps
+   * - M6
+     - horizontal
+     - 0.288
+     - 5.4
+     - stitching
+   * - M7
+     - vertical
+     - 0.544
+     - 10.8
+     - up to the mesh
+   * - M8
+     - horizontal
+     - 1.6
+     - 10.8
+     - mesh
+   * - M9
+     - vertical
+     - 1.6
+     - 10.8
+     - mesh and the block's supply pins
+
+The M6 to M7 vias use a cut pitch of 0.078 um and the M8 to M9 vias 0.114 um, because the default cut arrays break
+the kit's via spacing. The M5 pitch is half the platform's, so that a rail segment between two stripes is short,
+and the stripes take about a sixth of the M5 tracks.
+
+Scan chains
+~~~~~~~~~~~
+
+- Every flop except those of the reset synchronizers is swapped for its SDFH twin after the floorplan. SDFH has
+  only QN, so every flop of a chain inverts, and repair may add buffers and inverters to a link later.
+- Clock gates that synthesis inferred come with their test enable tied low. Their SE goes to ``scan_en`` too, or
+  their registers would stop in shift.
+- After the first global placement, the ``clk`` flops are split into seven strips of equal count from west to
+  east. Each strip is one chain, which climbs the west half of the strip and comes back down its east half to the
+  south side. Chain 7 holds the ``pclk`` flops. No chain ends on a synchronizer's first stage.
+- ``scan_en`` reaches its sinks through a tree of BUFx4 cells with at most 24 loads each and BUFx8 cells above
+  them. Timing repair leaves the tree alone.
+- The chains are listed in build/layout/scan_chains.txt for the shift simulation.
+
+Power feed
+----------
+
+The block's supply enters through its M9 straps, which are its power pins. Each rail has a 1.6 um strap every
+10.8 um, and the chip must contact each rail on every fourth strap, 43.2 um apart, and every 39.6 um along it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - x of the fed straps (um)
+     - y of the points (um)
+   * - VDD
+     - 16.68, 59.88, 103.08
+     - 19.8, 59.4, 99.0, 138.6, 178.2, 217.8
+   * - VSS
+     - 13.88, 57.08, 100.28
+     - as VDD
+
+These are 18 points a rail, centred on the 118.8 x 237.6 um die of the first placement. The grid places its straps
+at a fixed offset from the core's corner, so the points stay on them while the die is at least 105 um wide and
+219 um tall, and they are centred again when the outline is pinned at RTL freeze. Sign-off's drop analysis
+feeds each rail at these points alone, and the integration notes state them as a requirement on the chip.
+
+We derived the pitch from the top band, where the four 256x128 macros (5 mW each) sit over 118.8 x 84 um. With up
+to 50 mW of standard cells spread over the die, that band draws about 5.4 uA per um2 at the typical corner's
+0.7 V. The M8 and M9 straps of one rail form a mesh of 0.401 x 10.8 / 1.6 = 2.7 ohm a square in each direction.
+A point that feeds a square of side a serves a disc of radius R = a / sqrt(pi), and the drop at its edge is
+
+    V = J Rs R^2 (ln(R / r0) - 1/2) / 2
+
+with r0 = 0.8 um, half the strap width. For a = 40 um this gives 10.5 mV (1.5%), and for a = 60 um 27 mV (3.9%),
+which is over the limit before the drop from M7 down to the rails is counted. At 40 um the mesh takes half of
+the 3% limit, and the estimate is high, since the current enters at the strap crossings rather than at one point.
+The figure that counts is sign-off's ir check on the routed layout with the workload's activity.

@@ -1,0 +1,105 @@
+Design review
+=============
+
+The plan was reviewed before the RTL by working concrete cases through it. Each row below is a fault that a case
+showed, the fix that the plan took, and the test or run that covers it. Test names are runs of the top-level bench
+(``+test=NAME``) unless another file is named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The kit's SRAM models OR a write into the old word. Batch 0 stores x = 5 at point address 253, batch 2
+       stores x = 2 there (row 2, mirrored), and the model returns 7. ``fakeram7_128x64`` has no model at all.
+     - high
+     - Own models of all three macros in tb/sram/, overwriting on a write and returning unknown data after an
+       edge with the enable low. Sign-off's RTL and netlist simulations use them.
+     - ``backpressure`` (three batches and a second pass), on RTL and in gate simulation of both netlists
+   * - R2
+     - A freeze drops the SRAM enable while a read is in flight. The capture register holds, and on release it
+       loads the undefined macro output.
+     - high
+     - Every SRAM read lands in a capture register that loads on the cycle after the read, frozen or not. The
+       enables still drop during the freeze.
+     - ``stall_sweep`` (one-cycle drop at every cycle of a frame and of a row), ``backpressure``
+   * - R3
+     - C = 2 and TREADY low for one cycle: the input TREADY was already 1, the upstream hands over a beat, and a
+       frozen ingress register never takes it. Every later row is one beat off.
+     - high
+     - The input skids and their TREADY registers run outside the freeze. The second entry takes the beat in
+       flight.
+     - ``backpressure`` with both inputs full, ``stall_sweep``
+   * - R4
+     - An output stage that pops on the registered TREADY loses a beat when TREADY falls, or sends one twice
+       when it rises.
+     - high
+     - The output stage pops on the raw ``m_axis_q_tready``. Its path has its own budget (943 - 470 - 30 ps, less
+       OCV) and the output stage sits at the east edge.
+     - ``backpressure`` with single-cycle TREADY pulses and beat counting; the raw-TREADY path in sign-off timing
+       and in scripts/stall_paths.tcl
+   * - R5
+     - A receiver that waits for TVALID before raising TREADY: a freeze on TREADY alone stops every unit, no
+       quotient is made, and the block hangs.
+     - high
+     - The freeze is the registered TREADY low while a quotient waits in the output stage.
+     - ``backpressure`` (receiver that raises TREADY only after TVALID)
+   * - R6
+     - Point and row-sum writes were not interlocked. With the partial quotients late, batch 2 overwrites slots
+       of bank 0 that batch 0 has not read. At C = 128 a fast inversion lets QUOT read row 255's row sum before
+       the combiner writes it.
+     - high
+     - One comparison, global row g < released + 512, holds the point, prefix and row-sum writes alike. A
+       backward pass starts only after its batch's last row-sum write.
+     - ``pq_starve``, ``c128`` (long gap before row 255's last beat)
+   * - R7
+     - An APB reset clears the request and hold registers while the core's synchronizer is sampling them, and
+       the core writes a cleared address and data.
+     - medium
+     - The hold registers have no reset and load only as the request rises. The core side takes a request only
+       after it has seen the request low since its own reset.
+     - ``resets`` (``presetn`` in each pclk cycle of an access, then an access in the first cycle after), the
+       crossing entries of the sign-off configuration
+   * - R8
+     - The block alone has no bumps, and feeding every M9 strap along its length shows almost no drop.
+     - medium
+     - The M9 straps are the block's power pins, fed only at points of a stated pitch that the integration notes
+       give as a requirement on the chip. The block holds the full 3%.
+     - sign-off's ir check with those sources
+   * - S1
+     - The freeze held every clock gate, the APB core side and the register file included. With a quotient
+       waiting and TREADY low, a status read never completes, so software can't drain the receiver.
+     - high
+     - The APB handshake, register file and sequencer stay outside the freeze.
+     - ``apb`` (status reads during a long output stall)
+   * - S2
+     - After a core reset the input skids, with TREADY high and no pass running, take two stale beats of an
+       aborted pass, which become rows 0 and 1 of the next pass.
+     - high
+     - Both input TREADYs are 1 only while a pass is busy and rows or partial quotients remain. Sources must be
+       restarted before START.
+     - ``resets`` (stale source holding TVALID through a core reset)
+   * - S3
+     - A core reset clears the read data and error while the APB side samples them through its synchronized
+       acknowledge, giving a mixed or metastable value with PSLVERR low.
+     - medium
+     - Read data and error sit in core-side response registers without reset, loaded only as the acknowledge
+       rises. A reset can't enable their load.
+     - ``resets`` (core reset during a read), tests/unit/apb_regfile_tb.sv
+   * - P1
+     - The output stage receives one quotient a cycle after the partial quotients were late. With two entries
+       held and the registered TREADY still 1, a third would arrive the cycle TREADY falls.
+     - high
+     - The output stage accepts a new quotient only while it holds fewer than two.
+     - ``backpressure``, ``pq_starve``
+   * - P2
+     - The last two forward products of a batch (P_254, P_255) would be overwritten by rows 0 and 1 of the next
+       batch while ``dqc_ext_inverse`` still holds the previous inverse.
+     - high
+     - Rows 0 and 1 of a batch wait until the inverse unit has taken the previous batch's pair.
+     - ``pq_starve``, ``backpressure``
