@@ -22,13 +22,16 @@ Base-field multiplier
 
 ``dqc_bb_mul`` is a five-stage pipeline (``MUL_LATENCY`` = 5) from its input registers to its output register:
 
-1. two partial products, a * b[15:0] and a * b[30:16];
-2. their sum x = a * b, 62 bits;
-3. a Barrett quotient estimate, qe = floor((x >> 29) * mu >> 35) with mu = floor(2^64 / p) = 0x22222221D;
-4. r = x - qe * p, taken modulo 2^34 (r is below 3p);
-5. the final conditional subtractions of p and 2p.
+1. the 31 partial products of a * b, compressed to three carry-save rows;
+2. their three-input sum, x = a * b, 62 bits;
+3. the Barrett estimate qe = floor((x >> 29) * mu >> 35) with mu = floor(2^64 / p) = 0x22222221D, as eleven
+   shifted terms compressed to two carry-save rows;
+4. the carry out of the low 35 bits and the final add of qe;
+5. r = x - qe * p and r - p in parallel, and a select.
 
-It takes an input valid and a hold input (the freeze) and gates each stage's registers by that stage's valid.
+qe is never above floor(x / p) and at most one below it, so one conditional subtraction gives a canonical
+result. The multiplier takes an input valid and a hold input (the freeze) and gates each stage's registers by
+that stage's valid.
 
 Extension product
 ~~~~~~~~~~~~~~~~~
@@ -41,8 +44,8 @@ Every extension product uses two-level Karatsuba: nine base products P0..P8 of t
 - r2 = P1 + P6 - P0 - P3 + 11 P4
 - r3 = P8 - P6 - P7 - P2 + P0 + P1 - P5 + P3 + P4
 
-The recombination takes two register stages: signed multi-operand sums without reduction, then one reduction
-modulo p of each limb.
+The recombination takes two register stages: carry-save sums of the positive and negative terms of each limb,
+then one add and a reduction modulo p by parallel candidates.
 
 Units and data flow
 -------------------
@@ -79,7 +82,8 @@ Shared leaves: ``dqc_pkg``, ``dqc_bb_mul``, ``dqc_sram_256x128``, ``dqc_sram_256
 Internal handshakes
 ~~~~~~~~~~~~~~~~~~~
 
-Every valid/ready pair below transfers on a rising edge where both are 1, as AXI4-Stream does.
+Every valid/ready pair below transfers on a rising edge where both are 1 and the freeze is 0. Ready and valid
+never include the freeze themselves, so that the freeze enters only register and clock-gate enables.
 
 .. list-table::
    :header-rows: 1
@@ -103,7 +107,7 @@ Every valid/ready pair below transfers on a rising edge where both are 1, as AXI
    * - inverter
      - quotient stage
      - ``t_valid``, ``t_value``
-     - t = num * (x - z)^-1 of the next row in output order, a one-cycle pulse; no ready
+     - t = num * (x - z)^-1 of the next row in output order, held through frozen cycles; no ready
    * - quotient stage
      - inverter
      - ``t_taken``
@@ -194,9 +198,35 @@ slot s = c N + m (cycle c of the frame, multiplier m) runs product e = floor(s /
      - num (snapshot), d^-1 (register)
      - t, to the quotient stage
 
-Each product's operands are registered one cycle before issue (selection and Karatsuba pre-sums), so a result
-lands 1 + ceil-span + ``MUL_LATENCY`` + 2 cycles after its first issue cycle. With the order above, every
-result is in its register before its first use, with at least one cycle to spare for N = 2, 3 and 4.
+Operands are prepared in two register stages ahead of issue. In the first, each multiplier's slot decode
+(registered from the frame counter) selects the two source elements and forms the unreduced pair sums of the
+Karatsuba expansion. In the second, one modular add gives the operand register that feeds the multiplier. A
+result then lands 8 cycles after the product's last issue cycle. The margins of the
+cross-frame dependencies, in cycles, are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Dependency
+     - N = 2
+     - N = 3
+     - N = 4
+   * - BDINV result before QUOT selects it
+     - 18
+     - 10
+     - 4
+   * - BINV result before row k-2 selects it
+     - 19
+     - 10
+     - 5
+   * - FWD result before the FWD of row i+2
+     - 23
+     - 13
+     - 7
+   * - FWD result before the prefix write at F-2
+     - 13
+     - 6
+     - 2
 
 Frame pipeline
 ^^^^^^^^^^^^^^

@@ -30,6 +30,16 @@ module dqc_batch_inverter
 
   localparam ext_t ONE = '{31'd0, 31'd0, 31'd0, 31'd1};
 
+  // a - b modulo p. Both candidates are formed from a and b at once, to keep
+  // one carry chain.
+  function automatic felt_t difference(felt_t a, felt_t b);
+    logic [32:0] plain;
+    logic [32:0] wrapped;
+    plain = {2'b0, a} - {2'b0, b};
+    wrapped = {2'b0, a} - {2'b0, b} + {2'b0, P};
+    return plain[32] ? wrapped[30:0] : plain[30:0];
+  endfunction
+
   // SCHEDULER
   logic       inverse_idle;
   logic       inverse_ready;
@@ -37,14 +47,15 @@ module dqc_batch_inverter
   logic       take_even;
   logic       take_odd;
   logic [frame_cycles(MULTIPLIERS)-1:0] frame_phase;
+  logic       frame_advance;
   logic       forward_valid;
-  logic       forward_parity;
-  logic       forward_first;
+  logic [3:0] forward_parity;
+  logic [3:0] forward_first;
   logic       backward_valid;
-  logic       backward_parity;
+  logic [3:0] backward_parity;
   logic       backward_first;
   logic       quotient_valid;
-  logic       quotient_parity;
+  logic [3:0] quotient_parity;
   logic       backward_snapshot_load;
   logic       backward_snapshot_first;
   logic       forward_snapshot_load;
@@ -84,6 +95,7 @@ module dqc_batch_inverter
     .take_even               (take_even),
     .take_odd                (take_odd),
     .frame_phase             (frame_phase),
+    .frame_advance           (frame_advance),
     .forward_valid           (forward_valid),
     .forward_parity          (forward_parity),
     .forward_first           (forward_first),
@@ -128,7 +140,7 @@ module dqc_batch_inverter
   felt_t next_point;
 
   always_ff @(posedge clk) begin
-    if (point_ready) begin
+    if (point_ready && !freeze) begin
       next_point <= point_x;
     end
   end
@@ -251,12 +263,12 @@ module dqc_batch_inverter
   );
 
   always_ff @(posedge backward_snapshot_clk) begin
-    backward_point <= sub_mod(point_capture, point_z[0]);
+    backward_point <= difference(point_capture, point_z[0]);
     prefix_snapshot <= backward_snapshot_first ? ONE : prefix_capture;
   end
 
   always_ff @(posedge forward_snapshot_clk) begin
-    forward_point <= sub_mod(next_point, point_z[0]);
+    forward_point <= difference(next_point, point_z[0]);
   end
 
   always_ff @(posedge rowsum_snapshot_clk) begin
@@ -284,6 +296,7 @@ module dqc_batch_inverter
     .freeze                (freeze),
     .pass_start            (pass_start),
     .frame_phase           (frame_phase),
+    .frame_advance         (frame_advance),
     .forward_valid         (forward_valid),
     .forward_parity        (forward_parity),
     .forward_first         (forward_first),
@@ -309,7 +322,8 @@ module dqc_batch_inverter
   );
 
   // MULTIPLIERS
-  logic [MULTIPLIERS-1:0]  product_valid;
+  // The recombination follows the products by the issue tags, so the
+  // multipliers' own valid outputs stay unused.
   felt_t [MULTIPLIERS-1:0] product;
 
   for (genvar multiplier = 0; multiplier < MULTIPLIERS; multiplier++) begin : g_multiplier
@@ -321,7 +335,7 @@ module dqc_batch_inverter
       .in_valid  (operand_valid[multiplier]),
       .a         (operand_a[multiplier]),
       .b         (operand_b[multiplier]),
-      .out_valid (product_valid[multiplier]),
+      .out_valid (),
       .product   (product[multiplier])
     );
   end
@@ -345,7 +359,6 @@ module dqc_batch_inverter
     .issue_backward_parity (issue_backward_parity),
     .issue_forward_parity  (issue_forward_parity),
     .issue_quotient_parity (issue_quotient_parity),
-    .product_valid         (product_valid),
     .product               (product),
     .result_valid          (result_valid),
     .result_kind           (result_kind),
@@ -375,9 +388,8 @@ module dqc_batch_inverter
   );
 
   // RESULT WRITE
-  logic store;
-
-  assign store = result_valid && !freeze;
+  // Rows 255 and 254 take their inverse from the inverse unit when they are
+  // decided. The freeze enters only the clock-gate enables.
 
   for (genvar parity = 0; parity < 2; parity++) begin : g_destination
     logic chain_clk;
@@ -391,28 +403,28 @@ module dqc_batch_inverter
     ext_t inverse_held;
     ext_t chain_held;
 
-    assign store_difference = store && result_kind == 2'd0 && result_parity == 1'(parity);
-    assign store_inverse = store && result_kind == 2'd1 && result_parity == 1'(parity);
-    assign store_chain = store && result_kind == 2'd2 && result_parity == 1'(parity);
+    assign store_difference = result_valid && result_kind == 2'd0 && result_parity == 1'(parity);
+    assign store_inverse = result_valid && result_kind == 2'd1 && result_parity == 1'(parity);
+    assign store_chain = result_valid && result_kind == 2'd2 && result_parity == 1'(parity);
     assign take = (parity == 0) ? take_even : take_odd;
 
     dqc_clock_gate u_difference_gate (
       .clk         (clk),
-      .enable      (store_difference),
+      .enable      (store_difference && !freeze),
       .test_enable (scan_en),
       .gated_clk   (difference_clk)
     );
 
     dqc_clock_gate u_inverse_gate (
       .clk         (clk),
-      .enable      (store_inverse || take),
+      .enable      ((store_inverse || take) && !freeze),
       .test_enable (scan_en),
       .gated_clk   (inverse_clk)
     );
 
     dqc_clock_gate u_chain_gate (
       .clk         (clk),
-      .enable      (store_chain),
+      .enable      (store_chain && !freeze),
       .test_enable (scan_en),
       .gated_clk   (chain_clk)
     );
@@ -421,7 +433,6 @@ module dqc_batch_inverter
       difference_held <= result_value;
     end
 
-    // Rows 255 and 254 start from the inverse unit when they are decided.
     always_ff @(posedge inverse_clk) begin
       if (take) begin
         inverse_held <= (parity == 0) ? inverse_even : inverse_odd;
@@ -445,7 +456,7 @@ module dqc_batch_inverter
 
   dqc_clock_gate u_t_gate (
     .clk         (clk),
-    .enable      (store && result_kind == 2'd3),
+    .enable      (result_valid && result_kind == 2'd3 && !freeze),
     .test_enable (scan_en),
     .gated_clk   (t_clk)
   );
@@ -458,11 +469,12 @@ module dqc_batch_inverter
     if (!rst_n || pass_start) begin
       t_pending <= 1'b0;
     end else if (!freeze) begin
-      t_pending <= store && result_kind == 2'd3;
+      t_pending <= result_valid && result_kind == 2'd3;
     end
   end
 
-  // A frozen cycle holds t_pending, so t_valid pulses in exactly one live cycle.
-  assign t_valid = t_pending && !freeze;
+  // A frozen cycle holds t_pending, and the quotient stage takes t only in a
+  // live cycle, so each t moves exactly once.
+  assign t_valid = t_pending;
 
 endmodule

@@ -36,6 +36,8 @@ module dqc_column_combiner
   logic                   landing_blocked;
   logic                   advance;
 
+  // The freeze enters only enables. Next-state logic uses the *_step forms,
+  // which leave it out.
   assign landing_blocked = product_valid && tag_last[MUL_LATENCY] && total_valid && rowsum_valid;
   assign advance = !freeze && !landing_blocked;
 
@@ -46,15 +48,21 @@ module dqc_column_combiner
   logic       phase;          // 0 issues limbs 0 and 1, 1 issues limbs 2 and 3
   logic [6:0] column_index;
   logic [6:0] next_index;
+  logic       issue_low_step;
+  logic       issue_high_step;
   logic       issue_low;
   logic       issue_high;
+  logic       column_take_step;
   logic       column_take;
   logic       operand_clk;
 
-  assign issue_low = operand_valid && !phase && advance;
-  assign issue_high = operand_valid && phase && advance;
-  assign column_ready = !operand_valid || issue_high;
-  assign column_take = column_valid && column_ready && !freeze;
+  assign issue_low_step = operand_valid && !phase && !landing_blocked;
+  assign issue_high_step = operand_valid && phase && !landing_blocked;
+  assign issue_low = issue_low_step && !freeze;
+  assign issue_high = issue_high_step && !freeze;
+  assign column_ready = !operand_valid || issue_high_step;
+  assign column_take_step = column_valid && column_ready;
+  assign column_take = column_take_step && !freeze;
   assign next_index = operand_last ? 7'd0 : column_index + 7'd1;
 
   always_ff @(posedge clk) begin
@@ -62,16 +70,16 @@ module dqc_column_combiner
       operand_valid <= 1'b0;
       phase <= 1'b0;
       column_index <= '0;
-    end else begin
-      if (column_take) begin
+    end else if (!freeze) begin
+      if (column_take_step) begin
         operand_valid <= 1'b1;
-      end else if (issue_high) begin
+      end else if (issue_high_step) begin
         operand_valid <= 1'b0;
       end
-      if (issue_low) begin
+      if (issue_low_step) begin
         phase <= 1'b1;
       end
-      if (issue_high) begin
+      if (issue_high_step) begin
         phase <= 1'b0;
         column_index <= next_index;
       end
@@ -174,6 +182,7 @@ module dqc_column_combiner
   // MULTIPLIER OPERANDS
   // The multipliers take their first partial products straight from these
   // registers, so the limb select sits one cycle ahead of them.
+  logic  issue_step;
   logic  issue;
   logic  factor_valid;
   felt_t factor_column;
@@ -181,13 +190,14 @@ module dqc_column_combiner
   felt_t factor_high;
   logic  factor_clk;
 
+  assign issue_step = issue_low_step || issue_high_step;
   assign issue = issue_low || issue_high;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       factor_valid <= 1'b0;
     end else if (advance) begin
-      factor_valid <= issue;
+      factor_valid <= issue_step;
     end
   end
 
@@ -244,6 +254,7 @@ module dqc_column_combiner
   end
 
   // ACCUMULATE
+  logic  product_arrives_step;
   logic  product_arrives;
   logic  product_high_pair;
   logic  product_first;
@@ -257,7 +268,8 @@ module dqc_column_combiner
   logic [1:0] accumulator_load;
   logic [1:0] total_load;
 
-  assign product_arrives = product_valid && advance;
+  assign product_arrives_step = product_valid && !landing_blocked;
+  assign product_arrives = product_arrives_step && !freeze;
   assign product_high_pair = tag_high[MUL_LATENCY];
   assign product_first = tag_first[MUL_LATENCY];
   assign product_last = tag_last[MUL_LATENCY];
@@ -309,26 +321,28 @@ module dqc_column_combiner
   end
 
   // ROW SUM
-  logic rowsum_take;
+  logic rowsum_take_step;
+  logic rowsum_post_step;
   logic rowsum_post;
   logic rowsum_clk;
 
-  assign rowsum_take = rowsum_valid && rowsum_ready && !freeze;
-  assign rowsum_post = total_valid && !rowsum_valid && !freeze;
+  assign rowsum_take_step = rowsum_valid && rowsum_ready;
+  assign rowsum_post_step = total_valid && !rowsum_valid;
+  assign rowsum_post = rowsum_post_step && !freeze;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       total_valid <= 1'b0;
       rowsum_valid <= 1'b0;
-    end else begin
-      if (total_load[1]) begin
+    end else if (!freeze) begin
+      if (product_arrives_step && product_high_pair && product_last) begin
         total_valid <= 1'b1;
-      end else if (rowsum_post) begin
+      end else if (rowsum_post_step) begin
         total_valid <= 1'b0;
       end
-      if (rowsum_post) begin
+      if (rowsum_post_step) begin
         rowsum_valid <= 1'b1;
-      end else if (rowsum_take) begin
+      end else if (rowsum_take_step) begin
         rowsum_valid <= 1'b0;
       end
     end

@@ -191,9 +191,26 @@ module dqc_ext_inverse
     STATE_DONE = 2'd2
   } state_t;
 
+  // The instruction is also held with its register numbers decoded one-hot,
+  // so that the operand reads and the hazard check start at a register.
+  typedef struct packed {
+    logic [K11:0]         source_a;
+    logic [K11:0]         source_b;
+    logic [REGISTERS-1:0] destination;
+  } selects_t;
+
+  function automatic selects_t decode(instruction_t encoded);
+    selects_t decoded;
+    decoded.source_a = (K11 + 1)'(1) << encoded.source_a;
+    decoded.source_b = (K11 + 1)'(1) << encoded.source_b;
+    decoded.destination = REGISTERS'(1) << encoded.destination;
+    return decoded;
+  endfunction
+
   state_t       state;
   logic [7:0]   pc;
   instruction_t instruction;
+  selects_t     selects;
   logic         issued_all;
   logic         taken_even;
   logic         taken_odd;
@@ -207,26 +224,23 @@ module dqc_ext_inverse
   logic  is_product;
   logic  load;
 
-  function automatic felt_t read_register(logic [4:0] index, felt_t file [REGISTERS]);
-    case (index)
-      5'(K0):  return '0;
-      5'(K1):  return 31'd1;
-      5'(K11): return NONRESIDUE;
-      default: return file[index];
-    endcase
+  function automatic felt_t read_register(logic [K11:0] select, felt_t file [REGISTERS]);
+    felt_t value;
+    value = select[K1] ? 31'd1 : (select[K11] ? NONRESIDUE : '0);
+    for (int index = 0; index < REGISTERS; index++) begin
+      if (select[index]) begin
+        value = value | file[index];
+      end
+    end
+    return value;
   endfunction
 
-  function automatic logic busy_register(logic [4:0] index, logic [REGISTERS-1:0] flags);
-    return (index < 5'(REGISTERS)) ? flags[index] : 1'b0;
-  endfunction
-
-  assign load = start && idle && !freeze;
-  assign operand_a = read_register(instruction.source_a, registers);
-  assign operand_b = read_register(instruction.source_b, registers);
-  assign hazard = busy_register(instruction.source_a, pending)
-               || busy_register(instruction.source_b, pending)
-               || pending[instruction.destination];
-  assign issue = (state == STATE_RUN) && !issued_all && !hazard && !freeze;
+  // The freeze enters only the register and clock-gate enables: load, issue
+  // and write-back are formed without it.
+  assign load = start && idle;
+  assign operand_a = read_register(selects.source_a, registers);
+  assign operand_b = read_register(selects.source_b, registers);
+  assign issue = (state == STATE_RUN) && !issued_all && !hazard;
   assign is_product = (instruction.opcode == OP_MUL) || (instruction.opcode == OP_MAC);
 
   // PRODUCT ISSUE
@@ -245,7 +259,7 @@ module dqc_ext_inverse
 
   dqc_clock_gate u_product_gate (
     .clk         (clk),
-    .enable      (issue && is_product),
+    .enable      (issue && is_product && !freeze),
     .test_enable (scan_en),
     .gated_clk   (product_clk)
   );
@@ -277,7 +291,8 @@ module dqc_ext_inverse
     logic [4:0] destination;
   } tag_t;
 
-  tag_t tags [MUL_LATENCY + 1];
+  tag_t                 tags [MUL_LATENCY + 1];
+  logic [REGISTERS-1:0] retire_select;   // tags[MUL_LATENCY].destination, one-hot
 
   always_ff @(posedge clk) begin
     if (!freeze && (issue || pending != '0)) begin
@@ -285,6 +300,7 @@ module dqc_ext_inverse
       for (int stage = 1; stage <= MUL_LATENCY; stage++) begin
         tags[stage] <= tags[stage-1];
       end
+      retire_select <= REGISTERS'(1) << tags[MUL_LATENCY-1].destination;
     end
   end
 
@@ -295,8 +311,8 @@ module dqc_ext_inverse
   felt_t alu_value;
 
   assign retire = tags[MUL_LATENCY];
-  assign write_back = result_ready && !freeze;
-  assign write_back_value = retire.accumulate ? add_mod(result, registers[retire.destination]) : result;
+  assign write_back = result_ready;
+  assign write_back_value = retire.accumulate ? add_mod(result, read_register({3'b0, retire_select}, registers)) : result;
   assign alu_value = (instruction.opcode == OP_SUB) ? sub_mod(operand_a, operand_b) : add_mod(operand_a, operand_b);
 
   for (genvar index = 0; index < REGISTERS; index++) begin : g_register
@@ -307,8 +323,8 @@ module dqc_ext_inverse
     felt_t next_value;
     felt_t held;
 
-    assign write_alu = issue && !is_product && (instruction.destination == 5'(index));
-    assign write_result = write_back && (retire.destination == 5'(index));
+    assign write_alu = issue && !is_product && selects.destination[index];
+    assign write_result = write_back && retire_select[index];
     assign write_enable = write_alu || write_result || (load && index < 8);
 
     always_comb begin
@@ -323,7 +339,7 @@ module dqc_ext_inverse
 
     dqc_clock_gate u_gate (
       .clk         (clk),
-      .enable      (write_enable),
+      .enable      (write_enable && !freeze),
       .test_enable (scan_en),
       .gated_clk   (register_clk)
     );
@@ -338,18 +354,48 @@ module dqc_ext_inverse
   // CONTROL
   // A clear leaves the pending flags to the products still in the multiplier,
   // and the next start waits for them.
+  logic [REGISTERS-1:0] pending_next;
+
+  always_comb begin
+    for (int index = 0; index < REGISTERS; index++) begin
+      pending_next[index] = (pending[index] && !(write_back && retire_select[index]))
+                         || (issue && is_product && selects.destination[index]);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pending <= '0;
     end else if (!freeze) begin
-      for (int index = 0; index < REGISTERS; index++) begin
-        if (write_back && retire.destination == 5'(index)) begin
-          pending[index] <= 1'b0;
-        end
-        if (issue && is_product && instruction.destination == 5'(index)) begin
-          pending[index] <= 1'b1;
-        end
-      end
+      pending <= pending_next;
+    end
+  end
+
+  // The hazard of the instruction that is current in the next cycle is
+  // registered, so that issue starts at registers. It equals the hazard of
+  // the current instruction, but in the idle cycle after a clear.
+  selects_t selects_next;
+  logic     hazard_next;
+
+  always_comb begin
+    selects_next = selects;
+    if (state == STATE_IDLE && load) begin
+      selects_next = decode(program_word(8'd0));
+    end
+    if (state == STATE_RUN && issue) begin
+      selects_next = decode(program_word(pc + 8'd1));
+    end
+  end
+
+  assign hazard_next = |(selects_next.source_a[REGISTERS-1:0] & pending_next)
+                    || |(selects_next.source_b[REGISTERS-1:0] & pending_next)
+                    || |(selects_next.destination & pending_next);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear) begin
+      hazard <= 1'b1;
+    end else if (!freeze) begin
+      hazard <= hazard_next;
     end
   end
 
@@ -358,6 +404,7 @@ module dqc_ext_inverse
       state <= STATE_IDLE;
       pc <= '0;
       instruction <= program_word(8'd0);
+      selects <= decode(program_word(8'd0));
       issued_all <= 1'b0;
       taken_even <= 1'b0;
       taken_odd <= 1'b0;
@@ -369,6 +416,7 @@ module dqc_ext_inverse
             state <= STATE_RUN;
             pc <= '0;
             instruction <= program_word(8'd0);
+            selects <= decode(program_word(8'd0));
             issued_all <= 1'b0;
           end
         end
@@ -376,6 +424,7 @@ module dqc_ext_inverse
           if (issue) begin
             pc <= pc + 8'd1;
             instruction <= program_word(pc + 8'd1);
+            selects <= decode(program_word(pc + 8'd1));
             issued_all <= (pc == PROGRAM_END - 8'd1);
           end
           if (issued_all && pending == '0) begin

@@ -1,4 +1,4 @@
-// Operand selection and Karatsuba pre-sums, registered one cycle before each issue.
+// Operand selection and Karatsuba pre-sums in two register stages ahead of each issue.
 module dqc_karatsuba_expand
   import dqc_pkg::*;
 #(
@@ -13,14 +13,15 @@ module dqc_karatsuba_expand
 
   // FRAME
   input  logic [FRAME-1:0] frame_phase,
+  input  logic       frame_advance,        // frame_phase moves at this edge
   input  logic       forward_valid,
-  input  logic       forward_parity,
-  input  logic       forward_first,
+  input  logic [3:0] forward_parity,       // one copy per limb
+  input  logic [3:0] forward_first,
   input  logic       backward_valid,
-  input  logic       backward_parity,
+  input  logic [3:0] backward_parity,
   input  logic       backward_first,
   input  logic       quotient_valid,
-  input  logic       quotient_parity,
+  input  logic [3:0] quotient_parity,
 
   // SOURCES
   input  ext_t       prefix_snapshot,      // P_(k-2), or 1
@@ -49,18 +50,23 @@ module dqc_karatsuba_expand
     4'b1111, 4'b1010, 4'b0101, 4'b1100, 4'b1000, 4'b0100, 4'b0011, 4'b0010, 4'b0001
   };
 
-  // Sum of up to four canonical limbs, reduced. The sum is below 4p, and each
-  // candidate s - jp is formed from the limbs at once to keep one carry chain.
-  function automatic felt_t expansion_entry(ext_t element, logic [3:0] limbs);
+  // One limb, the plain sum of both limbs, or 0.
+  function automatic logic [31:0] pair_sum(felt_t low, felt_t high, logic [1:0] limbs);
+    case (limbs)
+      2'b01:   return {1'b0, low};
+      2'b10:   return {1'b0, high};
+      2'b11:   return {1'b0, low} + {1'b0, high};
+      default: return '0;
+    endcase
+  endfunction
+
+  // x + y modulo p for x, y < 2p. Each candidate x + y - jp is formed from x
+  // and y at once, to keep one carry chain.
+  function automatic felt_t reduce_pair(logic [31:0] x, logic [31:0] y);
     logic [33:0] candidate [4];
     felt_t       entry;
     for (int multiple = 0; multiple < 4; multiple++) begin
-      candidate[multiple] = -(34'(P) * 34'(multiple));
-      for (int limb = 0; limb < 4; limb++) begin
-        if (limbs[limb]) begin
-          candidate[multiple] = candidate[multiple] + 34'(element[limb]);
-        end
-      end
+      candidate[multiple] = 34'(x) + 34'(y) - 34'(P) * 34'(multiple);
     end
     entry = candidate[0][30:0];
     for (int multiple = 1; multiple < 4; multiple++) begin
@@ -78,80 +84,134 @@ module dqc_karatsuba_expand
   logic [3:0] product_active;
 
   assign source_a[0] = prefix_snapshot;
-  assign source_b[0] = row_inverse[backward_parity];
   assign source_a[1] = backward_difference;
-  assign source_b[1] = row_inverse[backward_parity];
   assign source_a[2] = forward_difference;
-  assign source_b[2] = forward_first ? ONE : chain_prefix[forward_parity];
   assign source_a[3] = rowsum_snapshot;
-  assign source_b[3] = difference_inverse[quotient_parity];
+
+  for (genvar limb = 0; limb < 4; limb++) begin : g_source
+    assign source_b[0][limb] = row_inverse[backward_parity[limb]][limb];
+    assign source_b[1][limb] = row_inverse[backward_parity[limb]][limb];
+    assign source_b[2][limb] = forward_first[limb] ? ONE[limb] : chain_prefix[forward_parity[limb]][limb];
+    assign source_b[3][limb] = difference_inverse[quotient_parity[limb]][limb];
+  end
 
   assign product_active = {quotient_valid, forward_valid, backward_valid && !backward_first, backward_valid};
 
-  // SLOT SELECTION
-  // Operands are selected one cycle ahead, for the next cycle of the frame.
-  logic [FRAME-1:0] next_phase;
-  logic [4:0]       next_cycle;
+  // SLOT TABLE
+  // Slot s = c N + m (frame cycle c, multiplier m) runs product s / 9, entry
+  // s % 9. It is selected in cycle c - 1, pre-summed in cycle c and issued
+  // from the operand register in cycle c + 1.
+  typedef struct packed {
+    logic [3:0] product;
+    logic [3:0] limbs;
+  } slot_t;
 
-  assign next_phase = {frame_phase[FRAME-2:0], frame_phase[FRAME-1]};
+  function automatic slot_t slot_of(int unsigned cycle, int unsigned multiplier);
+    slot_t slot;
+    slot.product = 4'b1 << ((cycle * MULTIPLIERS + multiplier) / 9);
+    slot.limbs = ENTRY_LIMBS[(cycle * MULTIPLIERS + multiplier) % 9];
+    return slot;
+  endfunction
+
+  // The slot to select is decoded from the phase two cycles ahead and
+  // registered with the frame counter's own enable, so that it always belongs
+  // to the cycle after frame_phase. Each operand half (limbs 0 and 1 or 2 and
+  // 3, of a or of b) has its own copy, to keep the load on each select low.
+  logic [FRAME-1:0] phase_ahead;
+  slot_t [MULTIPLIERS-1:0] select_next;
+  slot_t [3:0][MULTIPLIERS-1:0] select;
+  logic [4:0] select_cycle_next;
+  logic [4:0] select_cycle;
+
+  assign phase_ahead = {frame_phase[FRAME-3:0], frame_phase[FRAME-1:FRAME-2]};
 
   always_comb begin
-    next_cycle = '0;
+    select_next = '0;
+    select_cycle_next = '0;
     for (int cycle = 0; cycle < FRAME; cycle++) begin
-      next_cycle = next_cycle | (next_phase[cycle] ? 5'(cycle) : 5'd0);
+      for (int multiplier = 0; multiplier < MULTIPLIERS; multiplier++) begin
+        select_next[multiplier] = select_next[multiplier] | (phase_ahead[cycle] ? slot_of(cycle, multiplier) : '0);
+      end
+      select_cycle_next = select_cycle_next | (phase_ahead[cycle] ? 5'(cycle) : 5'd0);
     end
   end
 
-  logic [MULTIPLIERS-1:0] valid_next;
-  felt_t [MULTIPLIERS-1:0] operand_a_next;
-  felt_t [MULTIPLIERS-1:0] operand_b_next;
+  always_ff @(posedge clk) begin
+    if (!rst_n || pass_start) begin
+      for (int half = 0; half < 4; half++) begin
+        for (int multiplier = 0; multiplier < MULTIPLIERS; multiplier++) begin
+          select[half][multiplier] <= slot_of(1, multiplier);
+        end
+      end
+      select_cycle <= 5'd1;
+    end else if (frame_advance) begin
+      for (int half = 0; half < 4; half++) begin
+        select[half] <= select_next;
+      end
+      select_cycle <= select_cycle_next;
+    end
+  end
+
+  // STAGE 1: SELECTION AND PAIR SUMS
+  // Each operand entry is x + y modulo p, with x from limbs 0 and 1 and y
+  // from limbs 2 and 3. The pair sums stay unreduced until stage 2.
+  logic [MULTIPLIERS-1:0] selected_valid;
+  logic [MULTIPLIERS-1:0] presum_valid;
 
   for (genvar multiplier = 0; multiplier < MULTIPLIERS; multiplier++) begin : g_select
-    logic [3:0] product_select;
-    logic [3:0] limb_select;
-    ext_t       element_a;
-    ext_t       element_b;
-
-    // Slot s = c N + m runs product s / 9, entry s % 9.
-    always_comb begin
-      product_select = '0;
-      limb_select = '0;
-      for (int cycle = 0; cycle < FRAME; cycle++) begin
-        product_select[(cycle * MULTIPLIERS + multiplier) / 9] |= next_phase[cycle];
-        limb_select = limb_select | (next_phase[cycle] ? ENTRY_LIMBS[(cycle * MULTIPLIERS + multiplier) % 9] : 4'b0);
-      end
-    end
+    ext_t        element [2];
+    logic        presum_clk;
+    logic [31:0] low_a;
+    logic [31:0] high_a;
+    logic [31:0] low_b;
+    logic [31:0] high_b;
 
     always_comb begin
-      element_a = '0;
-      element_b = '0;
+      element[0] = '0;
+      element[1] = '0;
       for (int product = 0; product < 4; product++) begin
-        if (product_select[product]) begin
-          element_a = element_a | source_a[product];
-          element_b = element_b | source_b[product];
+        for (int limb = 0; limb < 4; limb++) begin
+          if (select[limb/2][multiplier].product[product]) begin
+            element[0][limb] = element[0][limb] | source_a[product][limb];
+          end
+          if (select[2+limb/2][multiplier].product[product]) begin
+            element[1][limb] = element[1][limb] | source_b[product][limb];
+          end
         end
       end
     end
 
-    assign valid_next[multiplier] = |(product_select & product_active);
-    assign operand_a_next[multiplier] = expansion_entry(element_a, limb_select);
-    assign operand_b_next[multiplier] = expansion_entry(element_b, limb_select);
+    assign selected_valid[multiplier] = |(select[0][multiplier].product & product_active);
 
-    // OPERAND REGISTERS
+    dqc_clock_gate u_presum_gate (
+      .clk         (clk),
+      .enable      (selected_valid[multiplier] && !freeze),
+      .test_enable (scan_en),
+      .gated_clk   (presum_clk)
+    );
+
+    always_ff @(posedge presum_clk) begin
+      low_a <= pair_sum(element[0][0], element[0][1], select[0][multiplier].limbs[1:0]);
+      high_a <= pair_sum(element[0][2], element[0][3], select[1][multiplier].limbs[3:2]);
+      low_b <= pair_sum(element[1][0], element[1][1], select[2][multiplier].limbs[1:0]);
+      high_b <= pair_sum(element[1][2], element[1][3], select[3][multiplier].limbs[3:2]);
+    end
+
+    // STAGE 2: OPERAND REGISTERS
     logic  operand_clk;
     felt_t held_a;
     felt_t held_b;
 
-    dqc_clock_gate u_gate (
+    dqc_clock_gate u_operand_gate (
       .clk         (clk),
-      .enable      (valid_next[multiplier] && !freeze),
+      .enable      (presum_valid[multiplier] && !freeze),
       .test_enable (scan_en),
       .gated_clk   (operand_clk)
     );
 
     always_ff @(posedge operand_clk) begin
-      held_a <= operand_a_next[multiplier];
-      held_b <= operand_b_next[multiplier];
+      held_a <= reduce_pair(low_a, high_a);
+      held_b <= reduce_pair(low_b, high_b);
     end
 
     assign operand_a[multiplier] = held_a;
@@ -160,19 +220,35 @@ module dqc_karatsuba_expand
 
   always_ff @(posedge clk) begin
     if (!rst_n || pass_start) begin
+      presum_valid <= '0;
       operand_valid <= '0;
     end else if (!freeze) begin
-      operand_valid <= valid_next;
+      presum_valid <= selected_valid;
+      operand_valid <= presum_valid;
     end
   end
 
   // ISSUE TAG
+  logic [4:0] presum_cycle;
+  logic       presum_backward_parity;
+  logic       presum_forward_parity;
+  logic       presum_quotient_parity;
+
   always_ff @(posedge clk) begin
-    if (!freeze && valid_next != '0) begin
-      issue_cycle <= next_cycle;
-      issue_backward_parity <= backward_parity;
-      issue_forward_parity <= forward_parity;
-      issue_quotient_parity <= quotient_parity;
+    if (!freeze && selected_valid != '0) begin
+      presum_cycle <= select_cycle;
+      presum_backward_parity <= backward_parity[0];
+      presum_forward_parity <= forward_parity[0];
+      presum_quotient_parity <= quotient_parity[0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!freeze && presum_valid != '0) begin
+      issue_cycle <= presum_cycle;
+      issue_backward_parity <= presum_backward_parity;
+      issue_forward_parity <= presum_forward_parity;
+      issue_quotient_parity <= presum_quotient_parity;
     end
   end
 

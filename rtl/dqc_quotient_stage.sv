@@ -117,7 +117,7 @@ module dqc_quotient_stage
   logic beats_open_after;
 
   assign beats_open_after = beat_accept ? beats_open && !closing_beat : beats_open;
-  assign s_axis_pq_tready = pq_tready && rst_n;
+  assign s_axis_pq_tready = pq_tready;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -132,9 +132,12 @@ module dqc_quotient_stage
   ext_t  partial;
   logic  partial_clk;
   logic  out_of_range_limb;
+  logic  quotient_push_step;   // a push without the freeze, for next-state logic
   logic  quotient_push;
+  logic  skid_pop_step;
 
-  assign skid_pop = skid_count != 2'd0 && (!partial_valid || quotient_push) && !freeze;
+  assign skid_pop_step = skid_count != 2'd0 && (!partial_valid || quotient_push_step);
+  assign skid_pop = skid_pop_step && !freeze;
 
   always_comb begin
     out_of_range_limb = 1'b0;
@@ -146,10 +149,12 @@ module dqc_quotient_stage
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       partial_valid <= 1'b0;
-    end else if (skid_pop) begin
-      partial_valid <= 1'b1;
-    end else if (quotient_push) begin
-      partial_valid <= 1'b0;
+    end else if (!freeze) begin
+      if (skid_pop_step) begin
+        partial_valid <= 1'b1;
+      end else if (quotient_push_step) begin
+        partial_valid <= 1'b0;
+      end
     end
   end
 
@@ -213,8 +218,8 @@ module dqc_quotient_stage
       t_count <= '0;
       t_write_index <= '0;
       t_read_index <= '0;
-    end else begin
-      t_count <= t_count + {2'b0, t_push} - {2'b0, quotient_push};
+    end else if (!freeze) begin
+      t_count <= t_count + {2'b0, t_valid} - {2'b0, quotient_push_step};
       if (t_push) begin
         t_write_index <= t_write_index + 1'b1;
       end
@@ -229,7 +234,8 @@ module dqc_quotient_stage
   logic [127:0] quotient_word;
   logic [7:0]   quotient_index;
 
-  assign quotient_push = t_count != 3'd0 && partial_valid && !output_valid[1] && !freeze;
+  assign quotient_push_step = t_count != 3'd0 && partial_valid && !output_valid[1];
+  assign quotient_push = quotient_push_step && !freeze;
   assign t_taken = quotient_push;
 
   always_comb begin
@@ -262,7 +268,7 @@ module dqc_quotient_stage
   assign first_load = (quotient_pop && output_valid[1]) || (quotient_push && (!output_valid[0] || quotient_pop));
   assign second_load = quotient_push && output_valid[0] && !quotient_pop;
   assign quot_valid_next = output_valid[1] || quotient_push || (output_valid[0] && !quotient_pop);
-  assign m_axis_q_tvalid = output_valid[0] && rst_n;
+  assign m_axis_q_tvalid = output_valid[0];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

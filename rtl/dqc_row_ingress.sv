@@ -147,7 +147,7 @@ module dqc_row_ingress
   logic rows_open_after;
 
   assign rows_open_after = (beat_accept && beat_final) ? rows_open && !closing_row : rows_open;
-  assign s_axis_row_tready = row_tready && rst_n;
+  assign s_axis_row_tready = row_tready;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -165,15 +165,17 @@ module dqc_row_ingress
   logic        column_taken;
   logic        column_free;
   logic        point_room;
+  logic        split_step;   // a split without the freeze, for next-state logic
   logic        split_move;
   logic        point_push;
 
   assign beat_done = high_half || (head.last && num_columns[0]);
   assign row_first_column = head.first && !high_half;
   assign column_word = high_half ? head.data[63:32] : head.data[31:0];
-  assign column_taken = column_valid && column_ready && !freeze;
+  assign column_taken = column_valid && column_ready;
   assign column_free = !column_valid || column_taken;
-  assign split_move = skid_count != 2'd0 && column_free && (!row_first_column || point_room) && !freeze;
+  assign split_step = skid_count != 2'd0 && column_free && (!row_first_column || point_room);
+  assign split_move = split_step && !freeze;
   assign point_push = split_move && row_first_column;
   assign skid_pop = split_move && beat_done;
 
@@ -202,10 +204,12 @@ module dqc_row_ingress
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       column_valid <= 1'b0;
-    end else if (split_move) begin
-      column_valid <= 1'b1;
-    end else if (column_taken) begin
-      column_valid <= 1'b0;
+    end else if (!freeze) begin
+      if (split_step) begin
+        column_valid <= 1'b1;
+      end else if (column_taken) begin
+        column_valid <= 1'b0;
+      end
     end
   end
 
@@ -230,7 +234,7 @@ module dqc_row_ingress
 
   assign point_room = point_count != 3'd4;
   assign point_valid = point_count != 3'd0;
-  assign point_pop = point_valid && point_ready && !freeze;
+  assign point_pop = point_valid && point_ready;
   assign point_x = point_entry[point_read_index];
 
   for (genvar entry = 0; entry < 4; entry++) begin : g_point
@@ -257,8 +261,8 @@ module dqc_row_ingress
       point_count <= '0;
       point_write_index <= '0;
       point_read_index <= '0;
-    end else begin
-      point_count <= point_count + {2'b0, point_push} - {2'b0, point_pop};
+    end else if (!freeze) begin
+      point_count <= point_count + {2'b0, split_step && row_first_column} - {2'b0, point_pop};
       if (point_push) begin
         point_write_index <= point_write_index + 1'b1;
       end

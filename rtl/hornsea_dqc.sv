@@ -72,6 +72,24 @@ module hornsea_dqc
     .sync_rst_n  (core_up_pclk)
   );
 
+  // A copy of the core reset with a fanout of three closes the stream
+  // handshakes at the moment rst_n falls, before the next clock edge.
+  logic port_rst_n;
+  logic row_tready;
+  logic pq_tready;
+  logic quot_tvalid;
+
+  dqc_reset_sync u_port_reset (
+    .clk         (clk),
+    .async_rst_n (rst_n),
+    .test_mode   (test_mode),
+    .sync_rst_n  (port_rst_n)
+  );
+
+  assign s_axis_row_tready = row_tready & port_rst_n;
+  assign s_axis_pq_tready = pq_tready & port_rst_n;
+  assign m_axis_q_tvalid = quot_tvalid & port_rst_n;
+
   // Scan chains are stitched after placement.
   assign scan_out = '0;
 
@@ -208,7 +226,7 @@ module hornsea_dqc
     .s_axis_row_tuser  (s_axis_row_tuser),
     .s_axis_row_tlast  (s_axis_row_tlast),
     .s_axis_row_tvalid (s_axis_row_tvalid),
-    .s_axis_row_tready (s_axis_row_tready),
+    .s_axis_row_tready (row_tready),
     .column_valid      (column_valid),
     .column_ready      (column_ready),
     .column_value      (column_value),
@@ -287,10 +305,10 @@ module hornsea_dqc
     .s_axis_pq_tdata  (s_axis_pq_tdata),
     .s_axis_pq_tlast  (s_axis_pq_tlast),
     .s_axis_pq_tvalid (s_axis_pq_tvalid),
-    .s_axis_pq_tready (s_axis_pq_tready),
+    .s_axis_pq_tready (pq_tready),
     .m_axis_q_tdata   (m_axis_q_tdata),
     .m_axis_q_tlast   (m_axis_q_tlast),
-    .m_axis_q_tvalid  (m_axis_q_tvalid),
+    .m_axis_q_tvalid  (quot_tvalid),
     .m_axis_q_tready  (m_axis_q_tready),
     .quot_valid_next  (quot_valid_next),
     .quotient_sent    (quotient_sent),

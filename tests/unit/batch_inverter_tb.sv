@@ -175,14 +175,15 @@ module batch_inverter_tb;
         $display("MISMATCH unknown handshake at cycle %0d", cycle);
         errors++;
       end
-      if (point_valid && point_ready) begin
+      // A handshake moves only in a live cycle.
+      if (point_valid && point_ready && !freeze) begin
         point_sent++;
       end
-      rowsum_moved = rowsum_valid && rowsum_ready;
+      rowsum_moved = rowsum_valid && rowsum_ready && !freeze;
       if (rowsum_moved) begin
         rowsum_sent++;
       end
-      if (t_valid) begin
+      if (t_valid && !freeze) begin
         check_result();
       end
     end

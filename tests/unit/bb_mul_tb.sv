@@ -49,6 +49,22 @@ module bb_mul_tb;
     endcase
   endfunction
 
+  // Worst cases of the quotient estimate, from a search over products: the two
+  // largest remainders found before the final subtraction (up to p + 0.388 p),
+  // the smallest one above p, the largest one below p, the largest product, and
+  // two products whose estimate is exact only with the carry out of the low 35
+  // bits of its two carry-save rows.
+  localparam int unsigned DIRECTED_PAIRS = 7;
+  localparam logic [30:0] DIRECTED [DIRECTED_PAIRS][2] = '{
+    '{31'h7739_6D60, 31'h7238_DB64},
+    '{31'h77FA_34BF, 31'h7182_A02F},
+    '{31'h77FF_FB78, 31'h3D30_4A17},
+    '{31'h6054_5080, 31'h3A69_1D10},
+    '{31'h7800_0000, 31'h7800_0000},
+    '{31'h654B_E049, 31'h77B0_74DF},
+    '{31'h7198_2C95, 31'h690F_F75A}
+  };
+
   // REFERENCE
   longint unsigned expected [$];
   longint unsigned issue_cycle [$];
@@ -102,6 +118,13 @@ module bb_mul_tb;
     rst_n = 1'b1;
 
     // Inputs change on the falling edge, away from the sampling edge.
+    for (int unsigned index = 0; index < 2 * DIRECTED_PAIRS; index++) begin
+      @(negedge clk);
+      hold = 1'b0;
+      in_valid = 1'b1;
+      a = DIRECTED[index/2][index%2];
+      b = DIRECTED[index/2][1-index%2];
+    end
     for (int unsigned index = 0; index < operations; index++) begin
       @(negedge clk);
       hold = ($urandom_range(0, 99) < hold_percent);
