@@ -93,7 +93,7 @@ set_max_delay 943 -ignore_clock_latency -from $response_hold -to [get_clocks pcl
 set_false_path -hold -from $response_hold -to [get_clocks pclk]
 
 # RESETS
-set reset_syncs [get_cells {u_core_reset.* u_core_reset_pclk.* u_apb_reset.*}]
+set reset_syncs [get_cells {u_core_reset.* u_core_reset_pclk.* u_port_reset.* u_apb_reset.*}]
 
 # Both resets are asserted asynchronously at their synchronizers. Each is held to one core period from the
 # pin, well inside the shortest assertion of the specification, in place of a recovery check against a clock.

@@ -236,6 +236,20 @@ proc connect_scan_out {port net} {
   }
 }
 
+# The interface holds scan_out at 0 in functional use, so the chain's end passes an AND with scan_en placed
+# beside the last flop.
+proc gate_scan_out {index net last_flop} {
+  set block [ord::get_db_block]
+  set gate [odb::dbInst_create $block [[ord::get_db] findMaster AND2x2_ASAP7_75t_L] "scan_out_gate_$index"]
+  set gated [odb::dbNet_create $block "scan_out_gated_$index"]
+  [$gate findITerm A] connect $net
+  [$gate findITerm B] connect [port_net scan_en]
+  [$gate findITerm Y] connect $gated
+  $gate setLocation {*}[location $last_flop]
+  $gate setPlacementStatus PLACED
+  return $gated
+}
+
 # STITCH
 proc stitch_scan_chains {chain_file} {
   set block [ord::get_db_block]
@@ -280,7 +294,7 @@ proc stitch_scan_chains {chain_file} {
         [$flop findITerm QN] connect $previous
       }
     }
-    connect_scan_out "scan_out\[$index\]" $previous
+    connect_scan_out "scan_out\[$index\]" [gate_scan_out $index $previous [lindex $chain end]]
     puts $report "chain $index $clock scan_in\[$index\] scan_out\[$index\] [llength $chain]"
     foreach flop $chain {
       puts $report [$flop getName]
