@@ -336,7 +336,7 @@ proc buffer_scan_enable {} {
     foreach group [split_groups $sinks $::scan_enable_fanout] {
       set name "scan_enable_tree_${level}_$index"
       set buffer [odb::dbInst_create $block $master $name]
-      set net [odb::dbNet_create $block $name]
+      set net [odb::dbNet_create $block "scan_enable_net_${level}_$index"]
       set x [expr {round([tcl::mathop::+ {*}[lmap sink $group { lindex $sink 1 }]] / double([llength $group]))}]
       set y [expr {round([tcl::mathop::+ {*}[lmap sink $group { lindex $sink 2 }]] / double([llength $group]))}]
       $buffer setLocation $x $y

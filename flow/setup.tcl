@@ -23,8 +23,14 @@ foreach macro $macro_masters {
 
 # CORNERS
 # Setup is judged at SS and hold at FF. The SRAM views come in one corner only, so each corner reads the same one.
-define_corners slow fast
+# A timing view is written with one corner loaded (PNR_CORNERS), since with both the fast view gets the slow
+# clock-to-output.
+set corners [expr {[info exists ::env(PNR_CORNERS)] ? $::env(PNR_CORNERS) : {slow fast}}]
+define_corners {*}$corners
 foreach {corner suffix} {slow SS fast FF} {
+  if {$corner ni $corners} {
+    continue
+  }
   foreach group {SEQ INVBUF SIMPLE AO OA} {
     foreach vt {LVT SLVT} {
       foreach file [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${suffix}_nldm_2*.lib*] {

@@ -1,0 +1,192 @@
+source [file join [file dirname [file normalize [info script]]] setup.tcl]
+
+read_design $layout_dir/5_route.odb
+read_constraints
+
+# MODES
+# The constraints are read again now that the tree stands, since the port budgets count from its mean arrival.
+# The scan shift mode joins the functional one, so that hold is repaired in both.
+set ::clock_tree_built 1
+read_sdc -mode func $::env(FUNC_SDC)
+read_sdc -mode shift $::env(SHIFT_SDC)
+define_scene shift_slow -mode shift -liberty [lsort -unique [lmap lib [get_libs {*_SS_* fakeram*}] { get_name $lib }]]
+define_scene shift_fast -mode shift -liberty [lsort -unique [lmap lib [get_libs {*_FF_* fakeram*}] { get_name $lib }]]
+set block [ord::get_db_block]
+
+proc report_stage {} {
+  report_worst_slack -max
+  report_tns -max
+  report_worst_slack -min
+  report_tns -min
+  report_design_area
+}
+
+# PARASITICS
+# Sign-off extracts the final layout, which the last ECO changed, so its parasitics serve only where every net
+# and instance that they name is in this database. The router's extraction serves otherwise.
+proc names_match {spef block} {
+  set file [open $spef]
+  set found 0
+  while {[gets $file line] >= 0} {
+    if {$line eq "*NAME_MAP"} {
+      set found 1
+    } elseif {$found && [regexp {^\*[0-9]+ (.+)$} $line -> name]} {
+      set plain [string map {\\ {}} $name]
+      if {[$block findNet $name] eq "NULL" && [$block findInst $name] eq "NULL"
+          && [$block findNet $plain] eq "NULL" && [$block findInst $plain] eq "NULL"} {
+        close $file
+        return 0
+      }
+    } elseif {$found && $line ne ""} {
+      break
+    }
+  }
+  close $file
+  return $found
+}
+
+set signoff_spef_dir $project_dir/build/signoff/$design_top/parasitics
+set signoff_spef [list $signoff_spef_dir/SS.spef {slow shift_slow} $signoff_spef_dir/FF.spef {fast shift_fast}]
+set usable 1
+foreach {spef scenes} $signoff_spef {
+  if {![file exists $spef] || ![names_match $spef $block]} {
+    set usable 0
+  }
+}
+if {$usable} {
+  foreach {spef scenes} $signoff_spef {
+    foreach scene $scenes {
+      read_spef -corner $scene $spef
+    }
+  }
+  puts "parasitics: sign-off extraction"
+} else {
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $layout_dir/6_eco_input.spef
+  read_spef $layout_dir/6_eco_input.spef
+  puts "parasitics: router extraction"
+}
+report_stage
+
+# NETS BEFORE THE ECO
+proc net_signature {net} {
+  lsort [lmap iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] {*}[$inst getLocation]
+  }]
+}
+
+set before {}
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set before [$net getName] [net_signature $net]
+  }
+}
+set masters_before {}
+foreach inst [$block getInsts] {
+  dict set masters_before [$inst getName] [[$inst getMaster] getName]
+}
+
+# REPAIR
+# Only a check that fails is repaired, so that a layout that meets timing leaves the ECO unchanged.
+set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
+remove_fillers
+global_route -start_incremental
+if {$setup_slack < 0} {
+  repair_timing -setup -setup_margin 0
+}
+if {$hold_slack < 0} {
+  set delay_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
+  unset_dont_use $delay_cells
+  repair_timing -hold -hold_margin 0
+  set_dont_use $delay_cells
+}
+
+# A hold end that the repair leaves gets a buffer in front of its pin.
+set hold_ends [find_timing_paths -path_delay min -slack_max -0.01 -group_path_count 200 -endpoint_path_count 1]
+set index 0
+foreach path_end $hold_ends {
+  set pin [[$path_end path] pin]
+  if {[get_property $pin is_port]} {
+    continue
+  }
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [get_pins [get_full_name $pin]] \
+    -buffer_name eco_hold_$index -net_name eco_hold_net_$index
+  incr index
+}
+puts "hold buffers in front of pins: $index"
+
+# Cells that the ECO left alone are locked while the new and resized ones are legalized, so that their wires stay.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters_before $name]
+      && [dict get $masters_before $name] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement
+
+# WIRES OF CHANGED NETS
+set changed 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set name [$net getName]
+  if {![dict exists $before $name] || [dict get $before $name] ne [net_signature $net]} {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    incr changed
+  }
+}
+puts "nets changed by the ECO: $changed"
+
+# The router writes its congestion report only when some edge overflows.
+file delete $layout_dir/6_congestion.rpt
+global_route -end_incremental -congestion_report_file $layout_dir/6_congestion.rpt
+if {[file exists $layout_dir/6_congestion.rpt]} {
+  set congestion [open $layout_dir/6_congestion.rpt]
+  set overflow [regexp -all -line {^violation type} [read $congestion]]
+  close $congestion
+  if {$overflow} {
+    error "global route left $overflow overflowing edges in the ECO; see $layout_dir/6_congestion.rpt"
+  }
+}
+
+# DECAPS AND FILL
+filler_placement {DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP7_75t_* DECAPx2_ASAP7_75t_* DECAPx1_ASAP7_75t_*
+  FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+global_connect
+check_placement
+
+# DETAILED ROUTE
+detailed_route -output_drc $layout_dir/6_eco_drc.rpt
+
+# CHECKS
+set drc_report [open $layout_dir/6_eco_drc.rpt]
+set router_violations [regexp -all -line {^violation type} [read $drc_report]]
+close $drc_report
+set antenna_violations [check_antennas]
+puts "router violations: $router_violations, antenna violations: $antenna_violations"
+
+write_db $layout_dir/6_eco.odb
+write_def $layout_dir/6_eco.def
+
+# TIMING ON EXTRACTED WIRES
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $layout_dir/6_eco.spef
+read_spef $layout_dir/6_eco.spef
+report_checks -path_delay max -corner slow -format full_clock_expanded -group_path_count 1
+report_checks -path_delay min -corner fast -format full_clock_expanded -group_path_count 1
+report_stage
+report_clock_skew
+report_clock_latency
