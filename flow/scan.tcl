@@ -1,6 +1,6 @@
 # SETTINGS
 # The reset synchronizers are the only unscanned registers. dqc_sync names its first stage meta.
-set unscanned_patterns {u_core_reset.* u_apb_reset.* u_core_reset_pclk.*}
+set unscanned_patterns {u_core_reset.* u_apb_reset.* u_core_reset_pclk.* u_port_reset.*}
 set sync_first_stage_pattern {*.meta*}
 set scan_twins {
   DFFHQNx1 SDFHx1

@@ -4,7 +4,7 @@ set lef_dir $::env(FLOW_HOME)/platforms/asap7/lef
 set lef_files [list $lef_dir/asap7_tech_1x_201209.lef $lef_dir/asap7sc7p5t_28_L_1x_220121a.lef \
   $lef_dir/asap7sc7p5t_28_SL_1x_220121a.lef $lef_dir/fakeram_256x128.lef $lef_dir/fakeram7_256x32.lef \
   $lef_dir/fakeram7_128x64.lef]
-set reset_sync_patterns {u_core_reset.* u_apb_reset.* u_core_reset_pclk.*}
+set reset_sync_patterns {u_core_reset.* u_apb_reset.* u_core_reset_pclk.* u_port_reset.*}
 set sync_first_stage_pattern {*.meta*}
 set scan_enable_fanout 32
 set failures 0
