@@ -243,7 +243,10 @@ proc gate_scan_out {index net last_flop} {
   set gate [odb::dbInst_create $block [[ord::get_db] findMaster AND2x2_ASAP7_75t_L] "scan_out_gate_$index"]
   set gated [odb::dbNet_create $block "scan_out_gated_$index"]
   [$gate findITerm A] connect $net
-  [$gate findITerm B] connect [port_net scan_en]
+  set scan_enable [port_net scan_en]
+  $scan_enable setDoNotTouch 0
+  [$gate findITerm B] connect $scan_enable
+  $scan_enable setDoNotTouch 1
   [$gate findITerm Y] connect $gated
   $gate setLocation {*}[location $last_flop]
   $gate setPlacementStatus PLACED
