@@ -7,10 +7,14 @@ foreach macro {fakeram_256x128 fakeram7_256x32 fakeram7_128x64} {
 }
 read_def $::env(LAYOUT_DEF)
 
-# Cells and macros only
+# Cells and macros, with the signal layers named in LAYOUT_LAYERS drawn over them
+set shown [expr {[info exists ::env(LAYOUT_LAYERS)] ? $::env(LAYOUT_LAYERS) : {}}]
+set resolution [expr {[info exists ::env(LAYOUT_RESOLUTION)] ? $::env(LAYOUT_RESOLUTION) : 0.1}]
 set options {}
 foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8} {
-  lappend options -display_option [list "Layers/$layer" false]
+  if {$layer ni $shown} {
+    lappend options -display_option [list "Layers/$layer" false]
+  }
 }
 lappend options -display_option {Misc/Instances/Names false}
-save_image -resolution 0.1 {*}$options $::env(LAYOUT_PNG)
+save_image -resolution $resolution {*}$options $::env(LAYOUT_PNG)
