@@ -608,7 +608,8 @@ module hornsea_dqc_tb;
     if (taken) begin
       pq_taken++;
       pq_next++;
-      pq_wait = pq_paced ? 13 + (7 * pq_taken) % 19 : 0;
+      // A junk beat follows the pass's last one at once, so that a TREADY open one cycle too long takes it.
+      pq_wait = (pq_paced && pq_next < pq_total) ? 13 + (7 * pq_taken) % 19 : 0;
       note_progress();
     end
     if (s_axis_pq_tvalid && !taken) begin
@@ -1237,6 +1238,8 @@ module hornsea_dqc_tb;
     write_config();
     @(negedge clk);
     pq_paced = 1'b1;
+    pq_overrun = 1'b1;
+    row_overrun = 1'b1;
     after_valid_spread = 1;
     sink_mode = SINK_AFTER_VALID;
     frame_phases = '0;
