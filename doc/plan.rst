@@ -557,3 +557,31 @@ with r0 = 0.8 um, half the strap width. For a = 40 um this gives 10.5 mV (1.5%),
 which is over the limit before the drop from M7 down to the rails is counted. At 40 um the mesh takes half of
 the 3% limit, and the estimate is high, since the current enters at the strap crossings rather than at one point.
 The figure that counts is sign-off's ir check on the routed layout with the workload's activity.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ca01d59. The outline was derived from that commit's synthesized netlist (8,340.6 um2
+of cells and 7,042.5 um2 of macros at 54%) and is pinned in ``flow/floorplan.cfg``: a die of 121.23 x 242.46 um
+(29,393 um2) and a core of 119.07 x 240.30 um, at 53.76% starting utilization. From here on an RTL change needs a
+reason from a report, a review finding or a failing test, and is recorded in runs/.
+
+Verification
+------------
+
+The top-level bench (tb/hornsea_dqc_tb.sv) takes its expected values from the reference model
+(model/dqc_model_pkg.sv) and observes only the ports. Its ten runs are listed in design.json; together they take
+about 20 s in the simulator. The unit benches in tests/unit/ check each unit alone with random freezes and their
+own reference arithmetic, for N = 2, 3 and 4 where the unit has the parameter.
+
+Sign-off's mutation check draws 30 mutants over all modules and 20 in control logic. On the frozen RTL the bench
+catches 26 of 30 and 18 of 20. One survivor of an earlier draw, a partial-quotient TREADY left open for one cycle
+after the pass's last beat, got a directed test in the ``stall_sweep`` run. The others change nothing that the
+specification lets a user see:
+
+- a constant input of the write-back select of an extension-inverse register that only the multiplier writes;
+- the reset value of the bridge's acknowledge synchronizer, which matters only for an APB reset shorter than its
+  minimum length;
+- a candidate of the operand pre-sum that a two-limb sum never selects;
+- the order of the two takes of the inverse result, which the backward pass always makes odd first;
+- an enable of a parity tag that only ever reloads the value it holds.

@@ -11,6 +11,12 @@ read_parasitics
 read_mode [check_env CHECK_SDC]
 set label ${mode}_$corner
 
+# The timer passes no rising edge through a kit clock gate whose test enable is held at 1, although the cell
+# then passes every edge. The tree of the shift mode is therefore measured with scan_en left free.
+if {$mode eq "shift"} {
+  unset_case_analysis [get_ports scan_en]
+}
+
 # SLEW LIMITS
 # The SDC may bound the slew of clock paths per clock. Its limits are read back from the
 # constraints as the timer holds them, so that variables and expressions in the SDC are resolved.

@@ -5,8 +5,12 @@ read_cells
 read_final_def
 set block [ord::get_db_block]
 
+# The AND with scan_en at each chain's end passes the chain in shift, like a buffer.
 proc cell_kind {inst} {
   set master [[$inst getMaster] getName]
+  if {[string match "scan_out_gate_*" [$inst getName]] && [string match "AND2*" $master]} {
+    return buffer
+  }
   switch -glob -- $master {
     SDF* { return flop }
     BUF* - HB* { return buffer }
