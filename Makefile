@@ -126,7 +126,7 @@ ci:
 	step function signoff run $(CONFIG) --only lock,design,bench -j $(THREADS) --out $(SIGNOFF_FUNCTION); \
 	if python3 -c 'import json, sys; sys.exit(json.load(open(sys.argv[1]))["checks"]["bench"]["status"] != "pass")' \
 	    $(SIGNOFF_FUNCTION)/report.json 2> /dev/null; then \
-	  step mutants signoff run $(CONFIG) --only mutants -j $(THREADS) --out $(BUILD)/signoff/ci_mutants; \
+	  step mutants signoff run $(CONFIG) --only mutants,coverage -j $(THREADS) --out $(BUILD)/signoff/ci_mutants; \
 	else echo "== mutants: not run, since the bench does not pass yet"; fi; \
 	step synth $(MAKE) --no-print-directory synth; \
 	step place $(MAKE) --no-print-directory place; \

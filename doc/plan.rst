@@ -575,13 +575,15 @@ about 20 s in the simulator. The unit benches in tests/unit/ check each unit alo
 own reference arithmetic, for N = 2, 3 and 4 where the unit has the parameter.
 
 Sign-off's mutation check draws 30 mutants over all modules and 20 in control logic. On the frozen RTL the bench
-catches 26 of 30 and 18 of 20. One survivor of an earlier draw, a partial-quotient TREADY left open for one cycle
-after the pass's last beat, got a directed test in the ``stall_sweep`` run. The others change nothing that the
+catches 27 of 30 and 19 of 20 (run 04 in runs/), and the runs cover 98.2% of the RTL's lines and 97.8% of its
+branches. One survivor of an earlier draw, a partial-quotient TREADY left open for one cycle after the pass's last
+beat, got a directed test in the ``stall_sweep`` run. The four that survive now change nothing that the
 specification lets a user see:
 
-- a constant input of the write-back select of an extension-inverse register that only the multiplier writes;
+- a constant input of the write-back select of extension-inverse register 15, which only the multiplier writes;
 - the reset value of the bridge's acknowledge synchronizer, which matters only for an APB reset shorter than its
-  minimum length;
-- a candidate of the operand pre-sum that a two-limb sum never selects;
-- the order of the two takes of the inverse result, which the backward pass always makes odd first;
-- an enable of a parity tag that only ever reloads the value it holds.
+  minimum length, since the core drops the acknowledge within a few core cycles of the request falling;
+- a candidate of the operand pre-sum for multiplier 0, whose two-limb sums never reach that multiple of p;
+- the enable of a parity tag in the operand preparation, which only ever reloads the value that it holds.
+
+No test can tell these apart from the design, and they are listed here rather than answered with a test.

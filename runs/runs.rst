@@ -1,0 +1,54 @@
+Runs
+====
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Cell area (um2)
+   * - 01 (01_first_placement.rst)
+     - ddfecaf
+     - placement
+     - -53.1 ps
+     - 446 failing endpoints
+     -
+     -
+     -
+     -
+   * - 02 (02_leakage_priced_synthesis.rst)
+     - dc2d963
+     - GDS, sign-off timing
+     - -131 ps
+     - -45.7 ns
+     - +7.1 ps
+     - 0
+     - 0
+     - 9,779
+   * - 03 (03_signoff_1.rst)
+     - a12d516
+     - whole sign-off
+     - +120.9 ps
+     - 0
+     - +9.5 ps
+     - 0
+     - 0
+     - 10,183
+   * - 04 (04_signoff_2.rst)
+     - ca01d59
+     - whole sign-off, SIGNOFF PASS
+     - +123.5 ps
+     - 0
+     - +10.3 ps
+     - 0
+     - 0
+     - 10,234
+
+WNS is setup at SS and hold at FF, from sign-off's own extraction where the run reached it. Cell area is
+sign-off's, without fill, decap and taps.
