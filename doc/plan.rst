@@ -376,21 +376,21 @@ derived from each new netlist. At freeze it is pinned in ``flow/floorplan.cfg``.
      - 7,042.5 um2
    * - Cell area
      - synthesized netlist, before scan
-     - 6,969.0 um2
+     - 8,340.6 um2
    * - Core area A
      - (cells + macros) / 0.54
-     - 25,947 um2
+     - 28,487 um2
    * - Die
      - w x 2w
-     - 115.56 x 231.12 um
+     - 121.23 x 242.46 um
    * - Core
      - die less 1.08 um on each side
-     - 113.40 x 228.96 um
+     - 119.07 x 240.30 um
    * - Starting utilization
      - (cells + macros) / core
-     - 53.96%
+     - 53.76%
 
-The last column comes from the placement run of 2026-12-25 on that day's netlist. Scan swaps every flop for its larger
+The last column comes from the netlist of the RTL freeze (run 04 in runs/), and the width is pinned there. Scan swaps every flop for its larger
 SDFH twin during the floorplan stage and taps are added, so the floorplan's own cell area is higher. The floorplan
 check therefore counts each SDFH as the flop that it replaced.
 
@@ -415,10 +415,10 @@ Channels and halos
 ~~~~~~~~~~~~~~~~~~
 
 The two channels share what the band leaves, c = (core width - 4 x 16.72 - 2 x 1.08) / 2 rounded down to a
-site, which is 22.14 um at a core width of 113.40 um. Each 256x128 has 267 signal pins on its M4 edge (8 address,
+site, which is 25.00 um at the frozen core width of 119.07 um. Each 256x128 has 267 signal pins on its M4 edge (8 address,
 128 write data, 128 read data, enable, write and clock), one every 0.31 um, so a pair brings 534 nets into its
 channel. The vertical layers give 64 tracks per um (M3 at 0.036 um, M5 at 0.048 um and M7 at 0.064 um). After the
-supply stripes, and with half of the rest usable, a channel carries about 29 nets per um, 640 at 22.14 um. Nets
+supply stripes, and with half of the rest usable, a channel carries about 29 nets per um, 725 at 25.00 um. Nets
 can also leave over the macros on M5 to M7, which the macros do not obstruct. Global placement keeps cells out of
 both channels with a soft blockage, and legalization may still put a few cells there.
 
@@ -541,9 +541,10 @@ The block's supply enters through its M9 straps, which are its power pins. Each 
      - 13.88, 57.08, 100.28
      - as VDD
 
-These are 18 points a rail, centred on the 118.8 x 237.6 um die of the first placement. The grid places its straps
+These are 18 points a rail, set on the 118.8 x 237.6 um die of an early placement; they fall on the same straps of the frozen 121.23 x 242.46 um die. The grid places its straps
 at a fixed offset from the core's corner, so the points stay on them while the die is at least 105 um wide and
-219 um tall, and they are centred again when the outline is pinned at RTL freeze. Sign-off's drop analysis
+219 um tall. They were kept at RTL freeze, off centre by about 3 um, since sign-off's drop then read 2.46%
+(run 04). Sign-off's drop analysis
 feeds each rail at these points alone, and the integration notes state them as a requirement on the chip.
 
 We derived the pitch from the top band, where the four 256x128 macros (5 mW each) sit over 118.8 x 84 um. With up
