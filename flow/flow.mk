@@ -25,7 +25,7 @@ layout-picture: $(LAYOUT_DIR)/3_place.png
 
 # A stage runs again only when the content of one of its inputs, or a tool's version, changes. Each .inputs file
 # holds their checksums and is rewritten only when they differ.
-$(LAYOUT_DIR)/2_floorplan.inputs: layout-inputs
+$(LAYOUT_DIR)/2_floorplan.inputs: layout-inputs $(SYNTH_NETLIST)
 	@mkdir -p $(@D)
 	@{ echo "$(TOOL_VERSIONS)"; sha256sum $(FLOORPLAN_INPUTS); } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
