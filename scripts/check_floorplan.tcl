@@ -258,7 +258,9 @@ proc follow_link {net} {
       set master [[$inst getMaster] getName]
       if {[[$iterm getMTerm] getName] eq "SI"} {
         lappend reached [list flop $inst $inversions]
-      } elseif {[string match "BUF*" $master] || [string match "INV*" $master]} {
+      } elseif {[string match "BUF*" $master] || [string match "INV*" $master]
+                || ([string match "scan_out_gate_*" [$inst getName]] && [string match "AND2*" $master])} {
+        # The AND with scan_en at a chain's end passes the chain in shift.
         set output [[$inst findITerm Y] getNet]
         if {$output ne "NULL"} {
           lappend pending $output [expr {$inversions + [string match "INV*" $master]}]
