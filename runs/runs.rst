@@ -13,6 +13,15 @@ Runs
      - Overflow
      - DRC
      - Cell area (um2)
+   * - 00 (00_multiplier_count.rst)
+     - ca01d59
+     - synthesis at N = 2, 3 and 4
+     -
+     -
+     -
+     -
+     -
+     - 14,311 to 16,192 with macros
    * - 01 (01_first_placement.rst)
      - ddfecaf
      - placement
