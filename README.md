@@ -51,7 +51,10 @@ Open:
   abstracts, and the SRAM figures are estimates.
 - Four mutants survive that no test can tell from the design (doc/plan.rst, section Verification).
 
-signoff/pending is empty.
+signoff/pending holds one project row: the locked cell count is twice the planned size (see the row).
+
+`make ci` passed all seven steps from a clean clone of commit e9e0b31 in 10.7 minutes. A `make signoff` from a
+clean clone of commit 5ae0146 reruns the whole chain as a repeat of run 04.
 
 ## Use
 
