@@ -59,5 +59,15 @@ Runs
      - 0
      - 10,234
 
+   * - 05 (05_clean_make_signoff.rst)
+     - 5ae0146
+     - make signoff from a clean checkout, SIGNOFF PASS
+     - +123.5 ps
+     - 0
+     - +10.3 ps
+     - 0
+     - 0
+     - 10,234
+
 WNS is setup at SS and hold at FF, from sign-off's own extraction where the run reached it. Cell area is
 sign-off's, without fill, decap and taps.

@@ -53,8 +53,8 @@ Open:
 
 signoff/pending holds one project row: the locked cell count is twice the planned size (see the row).
 
-`make ci` passed all seven steps from a clean clone of commit e9e0b31 in 10.7 minutes. A `make signoff` from a
-clean clone of commit 5ae0146 reruns the whole chain as a repeat of run 04.
+`make ci` passed all seven steps from a clean clone of commit e9e0b31 in 10.7 minutes. `make signoff` from a
+clean clone of commit 5ae0146 repeated run 04 with the same figures and all own checks passing (run 05).
 
 ## Use
 
