@@ -86,3 +86,10 @@ output_ns = [0.0, 4.0]
 [[goal]]
 figure = "bench_cycles_per_row"        # sustained workload at C = 6, steady state
 max = 12.12
+
+# OUTLINE
+# Fixed at RTL freeze: 8,340.6 um2 of synthesized cells and 7,042.5 um2 of SRAMs at 54%, a 2:1 die of
+# 121.23 x 242.46 um.
+[[goal]]
+figure = "die_area_um2"
+max = 29400
