@@ -17,10 +17,11 @@ BACKEND_ENV = FLOW_HOME=$(FLOW_HOME) LAYOUT_DIR=$(abspath $(LAYOUT_DIR)) FUNC_SD
 BACKEND_SETUP = $(FUNC_SDC) $(SHIFT_SDC) flow/setup.tcl flow/floorplan.cfg $(PNR_HOOK)
 
 CTS_INPUTS = $(LAYOUT_DIR)/3_place.odb flow/cts.tcl $(BACKEND_SETUP)
-ROUTE_INPUTS = $(LAYOUT_DIR)/4_cts.odb flow/route.tcl $(BACKEND_SETUP)
-ECO_INPUTS = $(LAYOUT_DIR)/5_route.odb flow/eco.tcl $(BACKEND_SETUP)
-FINAL_INPUTS = $(LAYOUT_DIR)/6_eco.odb flow/final.tcl $(BACKEND_SETUP)
-VIEW_INPUTS = $(LAYOUT_DIR)/final.spef $(FINAL_INPUTS)
+EXTRACTION_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
+ROUTE_INPUTS = $(LAYOUT_DIR)/4_cts.odb flow/route.tcl $(EXTRACTION_RULES) $(BACKEND_SETUP)
+ECO_INPUTS = $(LAYOUT_DIR)/5_route.odb flow/eco.tcl $(EXTRACTION_RULES) $(BACKEND_SETUP)
+FINAL_INPUTS = $(LAYOUT_DIR)/6_eco.odb flow/final.tcl $(EXTRACTION_RULES) $(BACKEND_SETUP)
+VIEW_INPUTS = $(LAYOUT_DIR)/final_SS.spef $(LAYOUT_DIR)/final_FF.spef $(FINAL_INPUTS)
 
 GDS_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
   $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
@@ -77,7 +78,7 @@ define run_stage
 	$(if $(PNR),,$(error PNR is not set: include tools/tools.mk))
 	@echo "$(notdir $(1)): $(1)"
 	@$(BACKEND_ENV) $(3) $(PNR) -exit $(2) > $(1) 2>&1 || { tail -30 $(1); exit 1; }
-	@grep -E '^(worst slack|tns|Design area|scan_en:|clock gates:|macro clock|router violations|nets changed|parasitics:)' $(1) | tail -12 || true
+	@grep -E '^(scene slacks|worst slack|tns|Design area|scan_en:|clock gates:|macro clock|router violations|nets changed|parasitics:)' $(1) | tail -14 || true
 endef
 
 $(LAYOUT_DIR)/4_cts.odb $(LAYOUT_DIR)/4_cts.def &: $(LAYOUT_DIR)/4_cts.inputs
@@ -89,7 +90,8 @@ $(LAYOUT_DIR)/5_route.odb $(LAYOUT_DIR)/5_route.def &: $(LAYOUT_DIR)/5_route.inp
 $(LAYOUT_DIR)/6_eco.odb $(LAYOUT_DIR)/6_eco.def &: $(LAYOUT_DIR)/6_eco.inputs
 	$(call run_stage,$(LAYOUT_DIR)/6_eco.log,flow/eco.tcl)
 
-$(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.v $(LAYOUT_DIR)/final.lef $(LAYOUT_DIR)/final.spef &: $(LAYOUT_DIR)/final.inputs
+$(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.v $(LAYOUT_DIR)/final.lef $(LAYOUT_DIR)/final_SS.spef \
+  $(LAYOUT_DIR)/final_FF.spef &: $(LAYOUT_DIR)/final.inputs
 	$(call run_stage,$(LAYOUT_DIR)/final.log,flow/final.tcl)
 
 # Each corner's timing view is written in a session that holds that corner alone.

@@ -22,50 +22,11 @@ proc report_stage {} {
 }
 
 # PARASITICS
-# Sign-off extracts the final layout, which the last ECO changed, so its parasitics serve only where every net
-# and instance that they name is in this database. The router's extraction serves otherwise.
-proc names_match {spef block} {
-  set file [open $spef]
-  set found 0
-  while {[gets $file line] >= 0} {
-    if {$line eq "*NAME_MAP"} {
-      set found 1
-    } elseif {$found && [regexp {^\*[0-9]+ (.+)$} $line -> name]} {
-      set plain [string map {\\ {}} $name]
-      if {[$block findNet $name] eq "NULL" && [$block findInst $name] eq "NULL"
-          && [$block findNet $plain] eq "NULL" && [$block findInst $plain] eq "NULL"} {
-        close $file
-        return 0
-      }
-    } elseif {$found && $line ne ""} {
-      break
-    }
-  }
-  close $file
-  return $found
-}
-
-set signoff_spef_dir $project_dir/build/signoff/$design_top/parasitics
-set signoff_spef [list $signoff_spef_dir/SS.spef {slow shift_slow} $signoff_spef_dir/FF.spef {fast shift_fast}]
-set usable 1
-foreach {spef scenes} $signoff_spef {
-  if {![file exists $spef] || ![names_match $spef $block]} {
-    set usable 0
-  }
-}
-if {$usable} {
-  foreach {spef scenes} $signoff_spef {
-    foreach scene $scenes {
-      read_spef -corner $scene $spef
-    }
-  }
-  puts "parasitics: sign-off extraction"
-} else {
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $layout_dir/6_eco_input.spef
-  read_spef $layout_dir/6_eco_input.spef
-  puts "parasitics: router extraction"
-}
+# The stage extracts the routed database itself, so that its result follows from its stamped inputs alone.
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $layout_dir/6_eco_input.spef
+read_spef $layout_dir/6_eco_input.spef
+report_scene_slacks "before the ECO"
 report_stage
 
 # NETS BEFORE THE ECO
@@ -185,6 +146,7 @@ write_def $layout_dir/6_eco.def
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $layout_dir/6_eco.spef
 read_spef $layout_dir/6_eco.spef
+report_scene_slacks extracted
 report_checks -path_delay max -corner slow -format full_clock_expanded -group_path_count 1
 report_checks -path_delay min -corner fast -format full_clock_expanded -group_path_count 1
 report_stage

@@ -24,7 +24,7 @@ if {[info exists ::env(VIEW_CORNER)]} {
   set ::clock_tree_built 1
   read_sdc $view_sdc
   source $platform_dir/setRC.tcl
-  read_spef $layout_dir/final.spef
+  read_spef $layout_dir/final_[dict get {slow SS fast FF} $corner].spef
   write_timing_model -corner $corner -library_name ${design_top}_$corner $layout_dir/final_$corner.lib
   report_worst_slack -max
   report_worst_slack -min
@@ -45,9 +45,13 @@ if {[info exists ::env(VIEW_CORNER)]} {
   write_verilog -remove_cells $physical_only $layout_dir/final.v
   write_abstract_lef -bloat_occupied_layers $layout_dir/final.lef
 
+  # The kit's extraction rules hold one process corner, which sign-off reads at SS and at FF alike. Each corner
+  # still gets a file of its own, so that the hand-off names the parasitics of every corner that it times.
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $layout_dir/final.spef
-  read_spef $layout_dir/final.spef
+  write_spef $layout_dir/final_SS.spef
+  write_spef $layout_dir/final_FF.spef
+  read_spef $layout_dir/final_SS.spef
+  report_scene_slacks extracted
 
   report_checks -path_delay max -corner slow -format full_clock_expanded -group_path_count 1
   report_checks -path_delay min -corner fast -format full_clock_expanded -group_path_count 1

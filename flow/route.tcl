@@ -105,6 +105,7 @@ write_def $layout_dir/5_route.def
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $layout_dir/5_route.spef
 read_spef $layout_dir/5_route.spef
+report_scene_slacks extracted
 report_checks -path_delay max -corner slow -format full_clock_expanded -group_path_count 1
 report_checks -path_delay min -corner fast -format full_clock_expanded -group_path_count 1
 report_stage

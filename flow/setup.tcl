@@ -73,3 +73,23 @@ proc read_constraints {} {
     uplevel #0 [list source $::env(PNR_HOOK)]
   }
 }
+
+# The worst slack of each scene, in the form that the run records compare with sign-off's.
+proc report_scene_slacks {label} {
+  set figures {}
+  foreach {scene side name} {slow max "setup func SS" shift_slow max "setup shift SS"
+                             fast min "hold func FF" shift_fast min "hold shift FF"} {
+    set worst {}
+    foreach path_end [find_timing_paths -path_delay $side -corner $scene -group_path_count 1] {
+      set slack [get_property $path_end slack]
+      if {$worst eq "" || $slack < $worst} {
+        set worst $slack
+      }
+    }
+    if {$worst eq ""} {
+      error "no $side paths in scene $scene"
+    }
+    lappend figures "$name [format %+.1f $worst]"
+  }
+  puts "scene slacks $label (ps): [join $figures {, }]"
+}
