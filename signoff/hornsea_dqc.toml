@@ -1,10 +1,14 @@
 include = "signoff/hornsea_dqc.limits.toml"
 design = "design.json"
 
+# A layout built in another folder is judged with -D layout=FOLDER.
+[vars]
+layout = "build/layout"
+
 [files]
 synth = "build/synth/hornsea_dqc.v"
-def = "build/layout/final.def"
-gds = "build/layout/final.gds"
+def = "$layout/final.def"
+gds = "$layout/final.gds"
 
 # MODES
 [[mode]]
