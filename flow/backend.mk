@@ -29,8 +29,9 @@ GDS_CELLS = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds
 GDS_TECH = $(PLATFORM_DIR)/KLayout/asap7.lyt
 GDS_INPUTS = $(LAYOUT_DIR)/final.def flow/gds.py $(GDS_LEFS) $(GDS_CELLS) $(GDS_TECH)
 PICTURE_INPUTS = $(LAYOUT_DIR)/final.def flow/picture.tcl
+UNITS_PICTURE_INPUTS = $(LAYOUT_DIR)/final.def flow/picture_units.tcl
 
-.PHONY: cts route eco final views gds picture backend-inputs
+.PHONY: cts route eco final views gds picture picture-units backend-inputs
 
 cts: $(LAYOUT_DIR)/4_cts.odb
 route: $(LAYOUT_DIR)/5_route.odb
@@ -38,7 +39,8 @@ eco: $(LAYOUT_DIR)/6_eco.odb
 views: $(LAYOUT_DIR)/final_slow.lib $(LAYOUT_DIR)/final_fast.lib
 gds: $(LAYOUT_DIR)/final.gds
 picture: $(LAYOUT_DIR)/final.png
-final: $(LAYOUT_DIR)/final.def views gds picture
+picture-units: $(LAYOUT_DIR)/final_units.png
+final: $(LAYOUT_DIR)/final.def views gds picture picture-units
 
 # CONTENT STAMPS
 # A stage runs again only when the content of one of its inputs, or a tool's version, changes. Each .inputs file
@@ -69,6 +71,9 @@ $(LAYOUT_DIR)/final_gds.inputs: $(GDS_INPUTS) backend-inputs
 
 $(LAYOUT_DIR)/final_png.inputs: $(PICTURE_INPUTS) backend-inputs
 	$(call content_stamp,$(PICTURE_INPUTS))
+
+$(LAYOUT_DIR)/final_units_png.inputs: $(UNITS_PICTURE_INPUTS) backend-inputs
+	$(call content_stamp,$(UNITS_PICTURE_INPUTS))
 
 backend-inputs:
 
@@ -112,3 +117,11 @@ $(LAYOUT_DIR)/final.png: $(LAYOUT_DIR)/final_png.inputs
 	@QT_QPA_PLATFORM=offscreen FLOW_HOME=$(FLOW_HOME) LAYOUT_DEF=$(LAYOUT_DIR)/final.def LAYOUT_PNG=$@ \
 	  $(OPENROAD) -no_init -exit flow/picture.tcl > $(LAYOUT_DIR)/final_png.log 2>&1 \
 	  || { tail -20 $(LAYOUT_DIR)/final_png.log; exit 1; }
+
+# The cells shaded by unit. Synthesis flattens the design, so logic cells take the unit of the named cells that
+# they connect to.
+$(LAYOUT_DIR)/final_units.png: $(LAYOUT_DIR)/final_units_png.inputs
+	@QT_QPA_PLATFORM=offscreen FLOW_HOME=$(FLOW_HOME) LAYOUT_DEF=$(LAYOUT_DIR)/final.def LAYOUT_PNG=$@ \
+	  $(OPENROAD) -no_init -exit flow/picture_units.tcl > $(LAYOUT_DIR)/final_units.log 2>&1 \
+	  || { tail -20 $(LAYOUT_DIR)/final_units.log; exit 1; }
+	@grep -A8 '^unit ' $(LAYOUT_DIR)/final_units.log

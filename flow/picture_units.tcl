@@ -9,7 +9,7 @@ read_def $::env(LAYOUT_DEF)
 set block [ord::get_db_block]
 
 # UNITS
-# Highlight group, key colour (the group's own), name prefixes, legend text
+# Highlight group, its fixed colour in the viewer (repeated for the key), name prefixes, key text
 set units {
   0 #00ff00 {u_ingress.}                      {row ingress}
   1 #ffff00 {u_combiner.}                     {column combiner}
@@ -18,8 +18,7 @@ set units {
   5 #008000 {u_apb. u_regfile. u_sequencer.}  {APB, register file, sequencer}
   4 #ff0000 {u_stall.}                        {stall control}
 }
-set other_group 7
-set other_colour #0000ff
+set other_colour #a0a0a0
 
 proc unit_group {name} {
   foreach {group colour prefixes text} $::units {
@@ -37,7 +36,6 @@ proc unit_group {name} {
 array set group_of {}
 set macros {}
 set logic {}
-set named 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock]} {
@@ -51,20 +49,19 @@ foreach inst [$block getInsts] {
   }
   set name [$inst getName]
   set group [unit_group $name]
-  if {$group >= 0} {
-    incr named
-  } elseif {[string match _* $name] || [string match remap* $name]} {
+  if {$group < 0 && ([string match _* $name] || [string match remap* $name])} {
     lappend logic $name
   }
   set group_of($name) $group
 }
 
 # LOGIC BY CONNECTION
-# Synthesis flattened the design and gave the combinational cells generic names (_123_), as the
-# timing repair did its remapped cells (remap123). Each of them takes the unit of the nearest
-# named cell or macro through the netlist, by majority at equal distance. Clock, reset and scan
-# enable trees are not followed, nor any net with more than 32 pins, so control fan-out does not
-# pull logic across units. Repair buffers (hold, rebuffer, input, output, ...) stay in "other".
+# Synthesis flattened the design and left the combinational cells with generic names (_123_), as
+# the timing repair did with the cells it remapped (remap123). Each of them takes the unit of the
+# nearest named cell or macro through the netlist, by majority of its neighbours at that distance.
+# Labels travel only through such cells, never through buffers or registers, and skip clock nets
+# and nets of more than 32 pins, so that control fan-out does not pull logic across units. Repair
+# buffers (hold, rebuffer, input, output, ...) stay in "other".
 array set free {}
 foreach name $logic {
   set free($name) 1
@@ -135,7 +132,6 @@ foreach {group colour prefixes text} $units {
   set by_connection($group) 0
 }
 set by_name(-1) 0
-set by_connection(-1) 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![info exists group_of($name)] || [[$inst getMaster] isBlock]} {
@@ -155,15 +151,19 @@ foreach {group colour prefixes text} $units {
 }
 puts [format "%-32s %8d %8s %8d" other $by_name(-1) - $by_name(-1)]
 puts "logic cells not reached: [array size free]"
+foreach {group colour prefixes text} $units {
+  if {$by_name($group) == 0} {
+    error "no cell of the $text ($prefixes) in $::env(LAYOUT_DEF)"
+  }
+}
 
 # PICTURE
 proc draw_units {} {
   set block [ord::get_db_block]
+  # Cells left out of every group are drawn in the neutral outline colour
   foreach {name group} [array get ::group_of] {
     if {$group >= 0} {
       gui::highlight_inst $name $group
-    } else {
-      gui::highlight_inst $name $::other_group
     }
   }
 
@@ -173,43 +173,95 @@ proc draw_units {} {
   set top [ord::dbu_to_microns [$die yMax]]
   set y [expr {$top - 4}]
   foreach {group colour prefixes text} $::units {
-    gui::add_label $right $y "$text ([join [string map {. *} $prefixes] {, }])" "top left" $colour 12
-    set y [expr {$y - 7}]
+    set cells [expr {$::by_name($group) + $::by_connection($group)}]
+    gui::add_label $right $y "$text: $cells cells" "top left" $colour 11
+    set y [expr {$y - 4.5}]
+    gui::add_label [expr {$right + 3}] $y [join [string map {. *} $prefixes] {, }] "top left" $colour 9
+    set y [expr {$y - 6}]
   }
-  gui::add_label $right $y "other: clock tree, port buffers, resets, scan" "top left" $::other_colour 12
+  gui::add_label $right $y "other (grey): clock tree, port buffers, resets, scan" "top left" $::other_colour 11
   set y [expr {$y - 5}]
-  gui::add_label $right $y "enable, and repair buffers, which keep no unit name" "top left" $::other_colour 12
+  gui::add_label $right $y "enable tree, and repair buffers (hold*, rebuffer*)," "top left" $::other_colour 11
+  set y [expr {$y - 5}]
+  gui::add_label $right $y "which keep no unit name: $::by_name(-1) cells" "top left" $::other_colour 11
   set y [expr {$y - 9}]
-  foreach line {
-    "Registers, clock gates and ties are shaded by name."
-    "Generic logic (_N_, remapN) takes the unit of the"
-    "nearest named cell through the netlist."
-    "Fill, decap and tap cells are not drawn."
-    "Routing is hidden."
-  } {
+  foreach line [list \
+    "Registers, clock gates and ties are shaded by name." \
+    "Generic logic (_N_, remapN) takes the unit of the" \
+    "nearest named cell through the netlist ([array size ::free] reach" \
+    "none and stay grey)." \
+    "Fill, decap and tap cells are not drawn." \
+    "Routing is hidden. Port pins are the markers outside" \
+    "the die edge, in the colour of their layer." \
+  ] {
     gui::add_label $right $y $line "top left" white 10
     set y [expr {$y - 5}]
   }
 
+  # Labels of side-by-side narrow macros are staggered so they do not overlap
+  set narrow 0
   foreach inst $::macros {
     set box [$inst getBBox]
     set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
     set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
-    gui::add_label $x $y [string map {\\ {}} [$inst getName]] center white 9
+    set size 9
+    if {[ord::dbu_to_microns [$box getDX]] < 12} {
+      set size 8
+      set y [expr {$y + ($narrow % 2 ? -6 : 6)}]
+      incr narrow
+    }
+    set lines [split [string map {\\ {}} [$inst getName]] .]
+    set y [expr {$y + 2.5 * ([llength $lines] - 1) / 2.0}]
+    foreach line $lines {
+      gui::add_label $x $y $line center white $size
+      set y [expr {$y - 2.5}]
+    }
   }
 
-  set options {}
-  foreach control {
-    "Layers/*" "Nets/*" "Shape Types/Routing/*" "Instances/Physical/*"
-    "Misc/Instances/Names" "Misc/Instances/Pins" "Misc/Instances/Blockages"
-  } {
-    lappend options -display_option [list $control false]
+  # Port groups
+  set die_left [ord::dbu_to_microns [$die xMin]]
+  set die_right [ord::dbu_to_microns [$die xMax]]
+  set die_bottom [ord::dbu_to_microns [$die yMin]]
+  foreach {prefix text} {s_axis_row_ s_axis_row s_axis_pq_ s_axis_pq m_axis_q_ m_axis_q p APB} {
+    set xs {}
+    set ys {}
+    foreach bterm [$block getBTerms] {
+      if {[string first $prefix [$bterm getName]] == 0} {
+        set box [$bterm getBBox]
+        lappend xs [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box xMax]]
+        lappend ys [ord::dbu_to_microns [$box yMin]] [ord::dbu_to_microns [$box yMax]]
+      }
+    }
+    set xs [lsort -real $xs]
+    set ys [lsort -real $ys]
+    set x [expr {([lindex $xs 0] + [lindex $xs end]) / 2}]
+    set y [expr {([lindex $ys 0] + [lindex $ys end]) / 2}]
+    if {[lindex $xs end] <= $die_left + 1} {
+      gui::add_label [expr {$die_left - 4}] $y $text "right center" white 10
+    } elseif {[lindex $xs 0] >= $die_right - 1} {
+      gui::add_label [expr {$die_right + 4}] $y $text "left center" white 10
+    } else {
+      gui::add_label $x [expr {$die_bottom - 4}] $text "top center" white 10
+    }
   }
-  foreach control {"Shape Types/Pins" "Misc/Labels" "Misc/Scale bar"} {
-    lappend options -display_option [list $control true]
-  }
-  set resolution [expr {[info exists ::env(LAYOUT_RESOLUTION)] ? $::env(LAYOUT_RESOLUTION) : 0.15}]
-  set area [list -6 -6 [expr {$right + 90}] [expr {$top + 6}]]
-  save_image -resolution $resolution -area $area {*}$options $::env(LAYOUT_PNG)
+
+  # Signal nets stay visible for their port pins, with every wire hidden
+  gui::set_display_controls "Nets/Power" visible false
+  gui::set_display_controls "Nets/Ground" visible false
+  gui::set_display_controls "Shape Types/Routing/*" visible false
+  gui::set_display_controls "Instances/Physical/*" visible false
+  gui::set_display_controls "Misc/Instances/*" visible false
+  gui::set_display_controls "Misc/Labels" visible true
+  gui::set_display_controls "Misc/Scale bar" visible true
+
+  set resolution [expr {[info exists ::env(LAYOUT_RESOLUTION)] ? $::env(LAYOUT_RESOLUTION) : 0.2}]
+  set area [list -20 -10 [expr {$right + 100}] [expr {$top + 4}]]
+  save_image -resolution $resolution -area $area $::env(LAYOUT_PNG)
 }
+
+# The viewer only warns when the image cannot be written
+file delete $::env(LAYOUT_PNG)
 gui::show draw_units false
+if {![file exists $::env(LAYOUT_PNG)]} {
+  error "no picture written to $::env(LAYOUT_PNG)"
+}
