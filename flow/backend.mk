@@ -96,7 +96,7 @@ $(LAYOUT_DIR)/6_eco.odb $(LAYOUT_DIR)/6_eco.def &: $(LAYOUT_DIR)/6_eco.inputs
 	$(call run_stage,$(LAYOUT_DIR)/6_eco.log,flow/eco.tcl)
 
 $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.v $(LAYOUT_DIR)/final.lef $(LAYOUT_DIR)/final_SS.spef \
-  $(LAYOUT_DIR)/final_FF.spef &: $(LAYOUT_DIR)/final.inputs
+  $(LAYOUT_DIR)/final_FF.spef $(LAYOUT_DIR)/final_func.sdc $(LAYOUT_DIR)/final_shift.sdc &: $(LAYOUT_DIR)/final.inputs
 	$(call run_stage,$(LAYOUT_DIR)/final.log,flow/final.tcl)
 
 # Each corner's timing view is written in a session that holds that corner alone.
@@ -125,3 +125,22 @@ $(LAYOUT_DIR)/final_units.png: $(LAYOUT_DIR)/final_units_png.inputs
 	  $(OPENROAD) -no_init -exit flow/picture_units.tcl > $(LAYOUT_DIR)/final_units.log 2>&1 \
 	  || { tail -20 $(LAYOUT_DIR)/final_units.log; exit 1; }
 	@grep -A8 '^unit ' $(LAYOUT_DIR)/final_units.log
+
+# CORRELATION WITH SIGN-OFF
+# The flow's reading of the routed layout against sign-off's, endpoint by endpoint, after a sign-off run of the
+# same layout. The bounds are those of the plan: 2% of the period for setup and 3 ps for hold.
+SIGNOFF_DIR ?= build/signoff/hornsea_dqc
+CORRELATE_DIR ?= $(LAYOUT_DIR)/correlation
+
+.PHONY: correlate
+correlate: $(LAYOUT_DIR)/6_eco.odb $(LAYOUT_DIR)/final_SS.spef
+	$(if $(PNR),,$(error PNR is not set: include tools/tools.mk))
+	@mkdir -p $(CORRELATE_DIR)
+	@$(BACKEND_ENV) CORRELATE_DB=$(abspath $(LAYOUT_DIR)/6_eco.odb) CORRELATE_DIR=$(abspath $(CORRELATE_DIR)) \
+	  CORRELATE_FLOW_SPEF=$(abspath $(LAYOUT_DIR)/final_SS.spef) \
+	  CORRELATE_SIGNOFF_SPEF=$(abspath $(SIGNOFF_DIR)/parasitics/SS.spef) \
+	  $(PNR) -exit flow/correlate.tcl > $(CORRELATE_DIR)/correlate.log 2>&1 || { tail -20 $(CORRELATE_DIR)/correlate.log; exit 1; }
+	@grep '^scene slacks' $(CORRELATE_DIR)/correlate.log
+	@python3 scripts/correlation_table.py $(CORRELATE_DIR)/endpoints.tsv $(SIGNOFF_DIR)/timing/func/SS/setup.rpt \
+	  $(SIGNOFF_DIR)/timing/func/FF/hold.rpt --setup-bound $(shell echo "$(PERIOD_NS) * 20" | bc) --hold-bound 3 \
+	  > $(CORRELATE_DIR)/table.tsv; status=$$?; tail -1 $(CORRELATE_DIR)/table.tsv; exit $$status

@@ -265,7 +265,9 @@ estimate_parasitics -placement
 set delay_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
 repair_timing -setup -setup_margin 0
 unset_dont_use $delay_cells
+sram_hold_offset set
 repair_timing -hold -hold_margin 5
+sram_hold_offset unset
 set_dont_use $delay_cells
 detailed_placement
 check_placement

@@ -49,7 +49,9 @@ foreach inst [$block getInsts] {
 }
 
 # REPAIR
-# Only a check that fails is repaired, so that a layout that meets timing leaves the ECO unchanged.
+# Only a check that fails is repaired, so that a layout that meets timing leaves the ECO unchanged. The SRAM
+# inputs count with their hold offset.
+sram_hold_offset set
 set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
 remove_fillers
@@ -77,6 +79,7 @@ foreach path_end $hold_ends {
   incr index
 }
 puts "hold buffers in front of pins: $index"
+sram_hold_offset unset
 
 # Cells that the ECO left alone are locked while the new and resized ones are legalized, so that their wires stay.
 set locked {}

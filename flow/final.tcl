@@ -53,6 +53,14 @@ if {[info exists ::env(VIEW_CORNER)]} {
   read_spef $layout_dir/final_SS.spef
   report_scene_slacks extracted
 
+  # The hand-off takes the constraints as the timer holds them, with each budget resolved to a number, so that
+  # no helper script of the sign-off machine is needed to read them.
+  foreach mode {func shift} {
+    set_mode $mode
+    write_sdc -no_timestamp $layout_dir/final_$mode.sdc
+  }
+  set_mode func
+
   report_checks -path_delay max -corner slow -format full_clock_expanded -group_path_count 1
   report_checks -path_delay min -corner fast -format full_clock_expanded -group_path_count 1
   report_worst_slack -max

@@ -62,7 +62,9 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 0
 unset_dont_use $delay_cells
+sram_hold_offset set
 repair_timing -hold -hold_margin 5
+sram_hold_offset unset
 set_dont_use $delay_cells
 detailed_placement
 global_route -end_incremental -congestion_report_file $layout_dir/5_congestion_repair.rpt

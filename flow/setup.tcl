@@ -93,3 +93,34 @@ proc report_scene_slacks {label} {
   }
   puts "scene slacks $label (ps): [join $figures {, }]"
 }
+
+# SRAM INPUT HOLD
+# The router's extraction reads hold at the SRAM inputs up to 3 ps better than sign-off's, while register ends
+# agree within 0.5 ps (run 06). Hold repair therefore asks that much more of the SRAM inputs, by a larger hold
+# uncertainty on the SRAM clock pins in each mode, which comes off again before the stage's reports.
+set sram_hold_offset 3
+
+proc sram_hold_offset {action} {
+  global sram_hold_offset
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend pins [get_pins [$inst getName]/clk]
+    }
+  }
+  foreach mode {func shift} sdc [list $::env(FUNC_SDC) $::env(SHIFT_SDC)] {
+    set file [open $sdc]
+    set found [regexp -line {^set_clock_uncertainty -hold (\S+) \[all_clocks\]} [read $file] -> uncertainty]
+    close $file
+    if {!$found} {
+      error "no hold uncertainty for all clocks in $sdc"
+    }
+    set_mode $mode
+    if {$action eq "set"} {
+      set_clock_uncertainty -hold [expr {$uncertainty + $sram_hold_offset}] $pins
+    } else {
+      unset_clock_uncertainty -hold $pins
+    }
+  }
+  set_mode func
+}
