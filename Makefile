@@ -38,6 +38,7 @@ CHECK_THREADS := $(THREADS)
 include flow/flow.mk
 include flow/backend.mk
 include scripts/checks.mk
+include flow/handoff.mk
 
 # The placed database is the last one of the flow that CI builds. The floorplan check reads these three from
 # the environment.
