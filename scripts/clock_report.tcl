@@ -71,6 +71,7 @@ foreach net $clock_nets {
 set figures {}
 set clocks_seen [dict create]
 set unreached {}
+set sink_slew [dict create]
 foreach pin $sink_pins {
   set clocks [get_property $pin clocks]
   if {[llength $clocks] == 0} {
@@ -81,8 +82,13 @@ foreach pin $sink_pins {
     lappend unreached [get_full_name $pin]
     continue
   }
+  set slew [get_property $pin slew_max]
   foreach clock $clocks {
-    dict lappend clocks_seen [get_name $clock] $arrival
+    set clock_name [get_name $clock]
+    dict lappend clocks_seen $clock_name $arrival
+    if {![dict exists $sink_slew $clock_name] || $slew > [lindex [dict get $sink_slew $clock_name] 0]} {
+      dict set sink_slew $clock_name [list $slew [get_full_name $pin]]
+    }
   }
 }
 if {[dict size $clocks_seen] == 0} {
@@ -100,7 +106,67 @@ foreach clock [lsort [dict keys $clocks_seen]] {
     ${label}_${clock}_insertion_min_ps [format %.1f [lindex $arrivals 0]] \
     ${label}_${clock}_insertion_mean_ps [format %.1f $mean] \
     ${label}_${clock}_insertion_max_ps [format %.1f [lindex $arrivals end]] \
-    ${label}_${clock}_global_skew_ps [format %.1f [expr {[lindex $arrivals end] - [lindex $arrivals 0]}]]
+    ${label}_${clock}_global_skew_ps [format %.1f [expr {[lindex $arrivals end] - [lindex $arrivals 0]}]] \
+    ${label}_${clock}_sink_slew_max_ps [format %.1f [lindex [dict get $sink_slew $clock] 0]]
+  puts "worst sink slew of $clock: [format %.1f [lindex [dict get $sink_slew $clock] 0]] ps at\
+    [lindex [dict get $sink_slew $clock] 1]"
+}
+
+# TREE CELLS
+# A tree cell drives a net of the clock network. Cells that are neither buffers, inverters nor
+# integrated clock gates are counted apart and listed by master, so that none is dropped unseen.
+set tree_cells [dict create]
+foreach net $clock_nets {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      dict set tree_cells [[$iterm getInst] getName] $iterm
+    }
+  }
+}
+set cell_counts [dict create]
+set other_masters [dict create]
+dict for {name iterm} $tree_cells {
+  set master [[[$iterm getInst] getMaster] getName]
+  set library_cell [sta::find_liberty_cell $master]
+  if {$library_cell eq "NULL" || $library_cell eq ""} {
+    check_fail "no Liberty view for the tree cell $name ($master)"
+  }
+  if {[get_property $library_cell is_buffer]} {
+    set kind buffers
+  } elseif {[get_property $library_cell is_inverter]} {
+    set kind inverters
+  } elseif {[string match ICG* $master]} {
+    set kind clock_gates
+  } else {
+    set kind other_cells
+    dict incr other_masters $master
+  }
+  set clocks [get_property [sta::find_pin "$name/[[$iterm getMTerm] getName]"] clocks]
+  if {[llength $clocks] == 0} {
+    dict incr cell_counts [list none $kind]
+  }
+  foreach clock $clocks {
+    dict incr cell_counts [list [get_name $clock] $kind]
+  }
+}
+foreach clock [lsort [dict keys $clocks_seen]] {
+  foreach kind {buffers inverters clock_gates other_cells} {
+    set count 0
+    if {[dict exists $cell_counts [list $clock $kind]]} {
+      set count [dict get $cell_counts [list $clock $kind]]
+    }
+    lappend figures ${label}_${clock}_tree_$kind $count
+  }
+}
+set unclocked 0
+foreach kind {buffers inverters clock_gates other_cells} {
+  if {[dict exists $cell_counts [list none $kind]]} {
+    incr unclocked [dict get $cell_counts [list none $kind]]
+  }
+}
+lappend figures ${label}_tree_cells_without_clock $unclocked
+dict for {master count} $other_masters {
+  puts "other tree cell: $master, $count"
 }
 
 # The timer's skew between launching and capturing registers of a path, in seconds.
