@@ -25,7 +25,7 @@ CHECK_TARGETS := check-four-state check-scan-shift check-slvt-share check-utiliz
 CHECKS_ENV = FLOW_HOME=$(FLOW_HOME) PLATFORM_DIR=$(PLATFORM_DIR) CHECK_THREADS=$(CHECK_THREADS) \
   CHECK_DEF=$(FINAL_DEF) CHECK_SPEF=$(CHECK_SPEF) SIM4=$(SIM4) OPENROAD=$(OPENROAD) CELL_MODELS=$(CELL_MODELS)
 
-.PHONY: checks test-checks $(CHECK_TARGETS) check-four-state-rtl check-four-state-netlist
+.PHONY: checks test-checks $(CHECK_TARGETS) check-four-state-rtl check-four-state-netlist check-stall-runs
 
 # Every check runs, whatever the one before gave, and the last line counts the failures.
 checks:
@@ -100,15 +100,49 @@ check-clock-report: $(FINAL_DEF) $(CHECK_SPEF) $(FUNC_SDC) $(SHIFT_SDC)
 	[ $$failed -eq 0 ]
 
 # STALL PATHS
-check-stall-paths: $(FINAL_DEF) $(CHECK_SPEF) $(FUNC_SDC)
+# Both groups are timed for setup and hold at both corners in both modes, one session each.
+check-stall-paths: $(FINAL_DEF) $(CHECK_SPEF) $(FUNC_SDC) $(SHIFT_SDC)
 	@mkdir -p $(CHECKS_DIR)/stall_paths
 	@failed=0; \
-	for corner in $(STALL_CORNERS); do \
-	  log=$(CHECKS_DIR)/stall_paths/$$corner.log; \
-	  $(CHECKS_ENV) CHECK_DIR=$(CHECKS_DIR)/stall_paths CHECK_CORNER=$$corner CHECK_SDC=$(FUNC_SDC) \
-	    $(OPENROAD) -no_init -exit scripts/stall_paths.tcl > $$log 2>&1; \
-	  status=$$?; grep -E '^(worst|fault|CHECK)' $$log; \
-	  if [ $$status -ne 0 ] || ! grep -q '^CHECK PASS' $$log; then failed=1; echo "see $$log"; fi; \
+	for mode in func shift; do \
+	  sdc=$$([ $$mode = func ] && echo $(FUNC_SDC) || echo $(SHIFT_SDC)); \
+	  for corner in $(STALL_CORNERS); do \
+	    log=$(CHECKS_DIR)/stall_paths/$${mode}_$$corner.log; \
+	    rm -f $(CHECKS_DIR)/stall_paths/stall_paths_$${mode}_$$corner.table; \
+	    $(CHECKS_ENV) CHECK_DIR=$(CHECKS_DIR)/stall_paths CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECK_SDC=$$sdc \
+	      $(OPENROAD) -no_init -exit scripts/stall_paths.tcl > $$log 2>&1; \
+	    status=$$?; grep -E '^(worst|fault|CHECK)' $$log; \
+	    if [ $$status -ne 0 ] || ! grep -q '^CHECK PASS' $$log; then failed=1; echo "see $$log"; fi; \
+	  done; \
+	done; \
+	printf '%-7s %-6s %-6s %-6s %-15s %6s %8s %8s\n' group check mode corner kind count worst_ps untimed; \
+	cat $(foreach mode,func shift,$(foreach corner,$(STALL_CORNERS),$(CHECKS_DIR)/stall_paths/stall_paths_$(mode)_$(corner).table)) \
+	  2> /dev/null; \
+	[ $$failed -eq 0 ]
+
+# STALL RUNS
+# The random-backpressure and stall-sweep runs on the RTL, the synthesized netlist and the routed netlist,
+# each from an unknown start state in the four-state simulator.
+STALL_RUNS := backpressure stall_sweep
+
+check-stall-runs: $(SYNTH_NETLIST) $(FINAL_NETLIST) $(CELL_MODELS)
+	@mkdir -p $(CHECKS_DIR)/stall_runs
+	@models="$$(ls tb/sram/*.sv tb/cells/*.sv)"; \
+	printf '%s\n' $(RTL_FILES) $$models $(BENCH_FILES) > $(CHECKS_DIR)/stall_runs/rtl.f; \
+	printf '%s\n' $(SYNTH_NETLIST) $(CELL_MODELS) $$models $(BENCH_FILES) > $(CHECKS_DIR)/stall_runs/synth.f; \
+	printf '%s\n' $(FINAL_NETLIST) $(CELL_MODELS) $$models $(BENCH_FILES) > $(CHECKS_DIR)/stall_runs/final.f; \
+	failed=0; \
+	for design in rtl synth final; do \
+	  netlist=$$([ $$design = rtl ] || echo --netlist); \
+	  for run in $(STALL_RUNS); do \
+	    log=$(CHECKS_DIR)/stall_runs/$${design}_$$run.log; \
+	    $(SIM4) --top $(BENCH_TOP) $$netlist --seed 1 --log $$log -- -f $(CHECKS_DIR)/stall_runs/$$design.f \
+	      +test=$$run +period_ns=$(PERIOD_NS) > /dev/null 2>&1; \
+	    status=$$?; \
+	    if [ $$status -eq 0 ] && grep -qx 'BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log; then \
+	      echo "pass $$design $$run: $$(grep -E '^test .* finished' $$log)"; \
+	    else echo "FAIL $$design $$run ($$log)"; grep -E 'ERROR|Error|BENCH' $$log | head -5; failed=1; fi; \
+	  done; \
 	done; \
 	[ $$failed -eq 0 ]
 

@@ -69,16 +69,41 @@ for run in idle workload; do
 done
 
 # POWER
+# Power is taken at the typical corner, as sign-off takes it.
+corner=${POWER_CORNER:-TT}
 for run in idle workload; do
-  CHECK_DIR=$check_dir CHECK_LABEL=$run CHECK_SAIF=$check_dir/$run.saif CHECK_SAIF_SCOPE="$BENCH_TOP/dut" \
-    "$openroad" -no_init -exit scripts/power.tcl > "$check_dir/power_$run.log" 2>&1
+  CHECK_DIR=$check_dir CHECK_LABEL=$run CHECK_CORNER=$corner CHECK_SAIF=$check_dir/$run.saif \
+    CHECK_SAIF_SCOPE="$BENCH_TOP/dut" "$openroad" -no_init -exit scripts/power.tcl > "$check_dir/power_$run.log" 2>&1
   status=$?
-  grep -E '^FIGURE' "$check_dir/power_$run.log"
   if [ $status -ne 0 ] || ! grep -q '^CHECK PASS' "$check_dir/power_$run.log"; then
     grep -iE '^CHECK|error' "$check_dir/power_$run.log" | head -10
     fail "no power for the $run run ($check_dir/power_$run.log)"
   fi
 done
+
+# TABLE
+# Powers in mW. The clock share is the clock group of the power report against the run's standard cells
+# and against the whole block with its SRAMs.
+{
+  printf '%-9s %-19s %-6s %9s %9s %9s %9s %9s %7s %7s %9s %9s\n' run "window (ns)" corner switching internal \
+    leakage cells clock "% cells" "% all" sram block
+  for run in idle workload; do
+    log=$check_dir/power_$run.log
+    values=""
+    for name in cell_switching_mw cell_internal_mw cell_leakage_mw cell_power_mw clock_mw \
+        clock_share_of_cells_pct clock_share_of_design_pct macro_mw design_power_mw; do
+      value=$(figure ${run}_$name "$log") || fail "no ${run}_$name in $log"
+      values="$values $value"
+    done
+    if [ $run = idle ]; then
+      window="$idle_start-$idle_end"
+    else
+      window="$load_start-$load_end"
+    fi
+    printf '%-9s %-19s %-6s %9s %9s %9s %9s %9s %7s %7s %9s %9s\n' $run "$window" "$corner" $values
+  done
+} > "$check_dir/power_table.txt"
+sed 's/^/power /' "$check_dir/power_table.txt"
 
 # RATIO
 idle_mw=$(figure idle_cell_power_mw "$check_dir/power_idle.log") || fail "no idle power"
@@ -86,9 +111,12 @@ load_mw=$(figure workload_cell_power_mw "$check_dir/power_workload.log") || fail
 ratio=$(awk -v idle="$idle_mw" -v load="$load_mw" 'BEGIN { if (load > 0) printf "%.2f", 100 * idle / load; else print "none" }')
 [ "$ratio" != none ] || fail "the workload has no power"
 {
-  echo "idle_cell_power_mw $idle_mw"
-  echo "workload_cell_power_mw $load_mw"
+  echo "power_corner $corner"
+  echo "idle_window_ns $idle_start $idle_end"
+  echo "workload_window_ns $load_start $load_end"
+  cat "$check_dir/power_idle.txt" "$check_dir/power_workload.txt"
   echo "idle_ratio_pct $ratio"
+  echo "idle_ratio_limit_pct $limit_pct"
 } > "$check_dir/idle_ratio.txt"
 echo "FIGURE idle_cell_power_mw $idle_mw"
 echo "FIGURE workload_cell_power_mw $load_mw"
@@ -96,4 +124,4 @@ echo "FIGURE idle_ratio_pct $ratio"
 if awk -v ratio="$ratio" -v limit=$limit_pct 'BEGIN { exit !(ratio > limit) }'; then
   fail "idle power is $ratio% of full load, over the specification's $limit_pct%"
 fi
-echo "CHECK PASS idle_ratio: idle power is $ratio% of full load (limit $limit_pct%)"
+echo "CHECK PASS idle_ratio: standard-cell idle power is $ratio% of full load at $corner (limit $limit_pct%)"

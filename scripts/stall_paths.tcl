@@ -2,6 +2,7 @@ set check_name stall_paths
 source [file join [file dirname [info script]] read_layout.tcl]
 
 set corner [check_env CHECK_CORNER]
+set mode [check_env CHECK_MODE func]
 set sdc [need_file [check_env CHECK_SDC]]
 read_cells
 read_corners [list $corner]
@@ -29,13 +30,29 @@ proc path_starts {group} {
   return [get_ports -quiet $tready_port]
 }
 
-# The scan input of the next flop in a chain is a link of the chain, not a stall path.
-proc is_scan_input {pin} {
+# ENDPOINT KINDS
+# Register pins are the data input (D) and the scan input (SI), which the next flop of a chain takes from
+# a stall register. SRAM enables are the chip and write enables.
+set endpoint_kinds {register_d register_si register_other gate_enable gate_test sram_enable sram_other port}
+
+proc endpoint_kind {pin} {
   if {[sta::Pin_is_top_level_port $pin]} {
-    return 0
+    return port
   }
   set iterm [sta::sta_to_db_pin $pin]
-  return [expr {[[$iterm getMTerm] getName] eq "SI" && [string match SDF* [[[$iterm getInst] getMaster] getName]]}]
+  set master [[[$iterm getInst] getMaster] getName]
+  set terminal [[$iterm getMTerm] getName]
+  if {[string match ICG* $master]} {
+    return [expr {$terminal eq "ENA" ? "gate_enable" : "gate_test"}]
+  }
+  if {[string match fakeram* $master]} {
+    return [expr {$terminal in {ce_in we_in} ? "sram_enable" : "sram_other"}]
+  }
+  switch -- $terminal {
+    D {return register_d}
+    SI {return register_si}
+  }
+  return register_other
 }
 
 # One path for each pair of start point and endpoint, setup or hold. Start points are timed one at a
@@ -52,10 +69,6 @@ proc path_ends {group check} {
     foreach path_end [find_timing_paths -from $start -path_delay $delay -unconstrained \
                         -group_path_count 10000000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
       set pin [$path_end pin]
-      if {[is_scan_input $pin]} {
-        dict incr ::scan_links "$group $check"
-        continue
-      }
       dict set ends "[get_full_name $start] -> [get_full_name $pin]" [dict create \
         start $start pin $pin slack [$path_end slack] required [$path_end data_required_time] \
         unconstrained [$path_end is_unconstrained] path_delay [$path_end is_path_delay]]
@@ -86,91 +99,118 @@ foreach command $exception_commands {
 }
 
 # WITH EXCEPTIONS
-set scan_links [dict create]
+# A path that has no timing check with or without exceptions is not covered by one. In functional mode
+# that is a fault, except at a scan input, whose check the mode's case analysis (scan_en at 0) turns off.
+# In shift mode scan_en is held at 1, which turns off the data checks of the scan flops in the same way.
 read_mode $sdc
 set figures {}
 set faults {}
+set table {}
 foreach group {freeze tready} {
   foreach check {setup hold} {
     set ends [path_ends $group $check]
     set without [dict get $plain $group $check]
     if {[dict size $without] == 0 || [dict size $ends] == 0} {
-      check_fail "the $group group has no $check path at $corner"
+      check_fail "the $group group has no $check path in $mode mode at $corner"
     }
 
     # Exceptions
+    set untimed [dict create]
     dict for {pair plain_path} $without {
-      if {[dict get $plain_path unconstrained]} {
-        lappend faults "$group $check $pair has no timing check"
-        continue
-      }
+      set kind [endpoint_kind [dict get $plain_path pin]]
       if {![dict exists $ends $pair]} {
         lappend faults "$group $check $pair is removed by an exception"
         continue
       }
       set path [dict get $ends $pair]
+      if {[dict get $plain_path unconstrained]} {
+        if {![dict get $path unconstrained]} {
+          lappend faults "$group $check $pair gains a check from an exception"
+        } elseif {$mode eq "func" && $kind ne "register_si"} {
+          lappend faults "$group $check $pair has no timing check"
+        } else {
+          dict set untimed [get_full_name [dict get $path pin]] $kind
+        }
+        continue
+      }
       if {[dict get $path unconstrained] || [dict get $path path_delay]
           || abs([dict get $path required] - [dict get $plain_path required]) > 1e-13} {
         lappend faults "$group $check $pair is changed by an exception"
       }
     }
 
-    # Worst slack
-    set worst ""
-    dict for {pair path} $ends {
-      if {$worst eq "" || [dict get $path slack] < [dict get $worst slack]} {
-        set worst $path
-        set worst_pair $pair
-      }
-    }
-
-    # Endpoint kinds: clock-gate enables, SRAM pins, register inputs and ports
-    set kinds [dict create gate 0 sram 0 register 0 port 0]
+    # Worst slack of each endpoint over its start points
     set endpoints [dict create]
     dict for {pair path} $ends {
-      dict set endpoints [get_full_name [dict get $path pin]] [dict get $path pin]
-    }
-    dict for {name pin} $endpoints {
-      if {[sta::Pin_is_top_level_port $pin]} {
-        dict incr kinds port
+      set name [get_full_name [dict get $path pin]]
+      if {[dict exists $untimed $name]} {
         continue
       }
-      set master [[[[sta::sta_to_db_pin $pin] getInst] getMaster] getName]
-      if {[string match ICG* $master]} {
-        dict incr kinds gate
-      } elseif {[string match fakeram* $master]} {
-        dict incr kinds sram
-      } else {
-        dict incr kinds register
+      if {![dict exists $endpoints $name] || [dict get $path slack] < [dict get $endpoints $name slack]} {
+        dict set endpoints $name [dict merge $path [dict create pair $pair]]
       }
     }
+    if {[dict size $endpoints] == 0} {
+      check_fail "the $group group has no timed $check endpoint in $mode mode at $corner"
+    }
 
-    set label ${group}_${check}_$corner
-    set links [expr {[dict exists $scan_links "$group $check"] ? [dict get $scan_links "$group $check"] : 0}]
-    lappend figures \
-      ${label}_start_points [llength [path_starts $group]] \
-      ${label}_endpoints [dict size $endpoints] \
-      ${label}_gate_enables [dict get $kinds gate] \
-      ${label}_sram_pins [dict get $kinds sram] \
-      ${label}_register_pins [dict get $kinds register] \
-      ${label}_ports [dict get $kinds port] \
-      ${label}_scan_links_left_out $links \
-      ${label}_worst_slack_ps [format %.1f [expr {[dict get $worst slack] * 1e12}]]
-    puts [format "worst %s %s slack at %s: %.1f ps, %s" $group $check $corner \
-      [expr {[dict get $worst slack] * 1e12}] $worst_pair]
-    report_checks -from [dict get $worst start] -to [dict get $worst pin] \
+    # Endpoints and worst slack by kind
+    set label ${group}_${check}_${mode}_$corner
+    foreach kind $::endpoint_kinds {
+      set count($kind) 0
+      set untimed_count($kind) 0
+      set worst($kind) ""
+    }
+    dict for {name kind} $untimed {
+      incr untimed_count($kind)
+    }
+    set worst_all ""
+    dict for {name path} $endpoints {
+      set kind [endpoint_kind [dict get $path pin]]
+      incr count($kind)
+      if {$worst($kind) eq "" || [dict get $path slack] < [dict get $worst($kind) slack]} {
+        set worst($kind) $path
+      }
+      if {$worst_all eq "" || [dict get $path slack] < [dict get $worst_all slack]} {
+        set worst_all $path
+      }
+    }
+    lappend figures ${label}_start_points [llength [path_starts $group]] \
+      ${label}_endpoints [dict size $endpoints] ${label}_untimed_endpoints [dict size $untimed]
+    foreach kind $::endpoint_kinds {
+      set slack_ps [expr {$worst($kind) eq "" ? "-" : [format %.1f [expr {[dict get $worst($kind) slack] * 1e12}]]}]
+      if {$count($kind) || $untimed_count($kind)} {
+        lappend figures ${label}_${kind}_endpoints $count($kind) ${label}_${kind}_untimed $untimed_count($kind)
+        if {$slack_ps ne "-"} {
+          lappend figures ${label}_${kind}_worst_slack_ps $slack_ps
+        }
+      }
+      lappend table [format "%-7s %-6s %-6s %-6s %-15s %6d %8s %8d" \
+        $group $check $mode $corner $kind $count($kind) $slack_ps $untimed_count($kind)]
+    }
+    lappend figures ${label}_worst_slack_ps [format %.1f [expr {[dict get $worst_all slack] * 1e12}]]
+    puts [format "worst %s %s slack in %s mode at %s: %.1f ps, %s" $group $check $mode $corner \
+      [expr {[dict get $worst_all slack] * 1e12}] [dict get $worst_all pair]]
+    report_checks -from [dict get $worst_all start] -to [dict get $worst_all pin] \
       -path_delay [expr {$check eq "setup" ? "max" : "min"}] -format full_clock_expanded \
       > $check_dir/stall_paths_${label}.rpt
   }
 }
 
 # RESULT
-write_figures $check_dir/stall_paths_$corner.txt $figures
+# Slack is in ps, and a dash marks a kind with no timed endpoint.
+write_figures $check_dir/stall_paths_${mode}_$corner.txt $figures
+set channel [open $check_dir/stall_paths_${mode}_$corner.table w]
+foreach line $table {
+  puts $channel $line
+  puts "endpoints $line"
+}
+close $channel
 foreach fault [lrange $faults 0 19] {
   puts "fault: $fault"
 }
 if {[llength $faults]} {
-  check_fail "[llength $faults] stall paths are covered by an exception or unchecked at $corner"
+  check_fail "[llength $faults] stall paths are covered by an exception or unchecked in $mode mode at $corner"
 }
 set negative {}
 foreach {name value} $figures {
@@ -179,6 +219,6 @@ foreach {name value} $figures {
   }
 }
 if {[llength $negative]} {
-  check_fail "negative slack at $corner: [join $negative {, }]"
+  check_fail "negative slack in $mode mode at $corner: [join $negative {, }]"
 }
-puts "CHECK PASS stall_paths: no exception covers the stall paths, and every slack is met at $corner"
+puts "CHECK PASS stall_paths: no exception covers the stall paths, and every slack is met in $mode mode at $corner"
