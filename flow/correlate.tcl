@@ -33,12 +33,19 @@ proc end_slack {scene side pin_name} {
   get_property [lindex $paths 0] slack
 }
 
+# The flow's reading counts the hold offset of the SRAM inputs, as its stages do, and sign-off's does not.
 set readings {}
-foreach {label spef} [list flow $::env(CORRELATE_FLOW_SPEF) signoff $::env(CORRELATE_SIGNOFF_SPEF)] {
+foreach {label spef offset} [list flow $::env(CORRELATE_FLOW_SPEF) 1 signoff $::env(CORRELATE_SIGNOFF_SPEF) 0] {
   read_spef $spef
-  report_scene_slacks "with the $label parasitics"
+  report_scene_slacks "with the $label parasitics" $offset
+  if {$offset} {
+    sram_hold_offset set
+  }
   dict set readings $label setup [worst_ends slow max 10]
   dict set readings $label hold [worst_ends fast min 10]
+  if {$offset} {
+    sram_hold_offset unset
+  }
 }
 
 # SLACK OF EVERY LISTED END BY BOTH READINGS
@@ -57,11 +64,15 @@ set table {}
 foreach label {signoff flow} spef [list $::env(CORRELATE_SIGNOFF_SPEF) $::env(CORRELATE_FLOW_SPEF)] {
   if {$label eq "flow"} {
     read_spef $spef
+    sram_hold_offset set
   }
   foreach {check scene side} {setup slow max hold fast min} {
     foreach pin_name [dict get $ends $check] {
       dict set table $check $pin_name $label [end_slack $scene $side $pin_name]
     }
+  }
+  if {$label eq "flow"} {
+    sram_hold_offset unset
   }
   set report $out_dir/worst_paths_${label}_parasitics.rpt
   file delete $report

@@ -74,8 +74,12 @@ proc read_constraints {} {
   }
 }
 
-# The worst slack of each scene, in the form that the run records compare with sign-off's.
-proc report_scene_slacks {label} {
+# The worst slack of each scene, in the form that the run records compare with sign-off's. Hold at the SRAM inputs
+# counts with its offset, unless the parasitics are sign-off's own.
+proc report_scene_slacks {label {offset 1}} {
+  if {$offset} {
+    sram_hold_offset set
+  }
   set figures {}
   foreach {scene side name} {slow max "setup func SS" shift_slow max "setup shift SS"
                              fast min "hold func FF" shift_fast min "hold shift FF"} {
@@ -91,13 +95,16 @@ proc report_scene_slacks {label} {
     }
     lappend figures "$name [format %+.1f $worst]"
   }
+  if {$offset} {
+    sram_hold_offset unset
+  }
   puts "scene slacks $label (ps): [join $figures {, }]"
 }
 
 # SRAM INPUT HOLD
-# The router's extraction reads hold at the SRAM inputs up to 3 ps better than sign-off's, while register ends
-# agree within 0.5 ps (run 06). Hold repair therefore asks that much more of the SRAM inputs, by a larger hold
-# uncertainty on the SRAM clock pins in each mode, which comes off again before the stage's reports.
+# The router's extraction reads hold at the SRAM inputs 1.5 to 3.6 ps better than sign-off's, while register ends
+# agree within 0.5 ps (runs 06 and 07). Hold repair and the stages' figures therefore count 3 ps less at the SRAM
+# inputs, by a larger hold uncertainty on the SRAM clock pins in each mode.
 set sram_hold_offset 3
 
 proc sram_hold_offset {action} {
