@@ -350,6 +350,16 @@ a pass started, only the clock trunk, the stall control and the APB bridge toggl
 by location after the first global placement. Chains 0 to 6 hold the ``clk`` domain and chain 7 the ``pclk``
 domain, so no chain crosses clocks. Cells are LVT, with SLVT at most 35% of cells.
 
+Size
+----
+
+The block synthesizes to 57,660 cells (9,661 registers) with the planned three inverter multipliers (run 00), and
+the layout adds scan muxes, port buffers, the clock tree and hold and setup repair, for 64,801 placed cells in
+run 07. That is above the estimate of about 50,000 placed cells. Two multipliers would come nearest it (50,963
+synthesized cells), but the inverter then needs 18 cycles a row at C = 6, which misses the row rate of 12.12
+cycles, so the block keeps three. The locked cell ceiling of 100,000 is twice the estimate, since synthesis
+settings alone move the count by about half.
+
 Floorplan
 ---------
 
@@ -558,6 +568,38 @@ with r0 = 0.8 um, half the strap width. For a = 40 um this gives 10.5 mV (1.5%),
 which is over the limit before the drop from M7 down to the rails is counted. At 40 um the mesh takes half of
 the 3% limit, and the estimate is high, since the current enters at the strap crossings rather than at one point.
 The figure that counts is sign-off's ir check on the routed layout with the workload's activity.
+
+Timing closure
+--------------
+
+Sign-off times the kit's tables on one extraction with the kit's rules, one mode and corner at a time, with the
+constraints' derates and no crosstalk. Every repair and report of the flow aims at that reading. On one layout,
+the flow's routed figures must agree with sign-off's within 2% of the period for setup (18.9 ps) and within 3 ps
+for hold, at the route, ECO and final stages, which read extracted wires. These stages print the worst slack of
+each scene, and ``make correlate`` compares the flow's worst ten setup and hold endpoints with sign-off's after a
+sign-off run of the same layout (runs 06 and 07).
+
+The router's extraction is not sign-off's, and the difference depends on the kind of path:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path class
+     - Router's extraction against sign-off's
+     - Margin in the flow
+   * - setup, register to register
+     - 6 to 12 ps pessimistic
+     - none (setup margin 0)
+   * - hold, register ends
+     - within 0.5 ps
+     - 5 ps, for the flat timing of a top, which reads hold inside a block a few ps worse
+   * - hold, SRAM inputs
+     - 1.5 to 3.6 ps optimistic, on the SRAMs' long clock and data wires
+     - 5 ps and an offset of 3 ps, on the SRAM clock pins
+
+The ECO stage repairs only a check that fails on its own extraction of the routed database. Its inputs are the
+routed database, its script, the constraints, the router's settings and the extraction rules, and each is
+stamped, so that one commit gives one layout whatever the build folder holds.
 
 RTL freeze
 ----------

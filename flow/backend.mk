@@ -83,7 +83,7 @@ define run_stage
 	$(if $(PNR),,$(error PNR is not set: include tools/tools.mk))
 	@echo "$(notdir $(1)): $(1)"
 	@$(BACKEND_ENV) $(3) $(PNR) -exit $(2) > $(1) 2>&1 || { tail -30 $(1); exit 1; }
-	@grep -E '^(scene slacks|worst slack|tns|Design area|scan_en:|clock gates:|macro clock|router violations|nets changed|parasitics:)' $(1) | tail -14 || true
+	@grep -E '^(scene slacks|worst slack|tns|Design area|scan_en:|clock gates:|macro clock|router violations|nets changed|ECO start|hold buffers|parasitics:)' $(1) | tail -16 || true
 endef
 
 $(LAYOUT_DIR)/4_cts.odb $(LAYOUT_DIR)/4_cts.def &: $(LAYOUT_DIR)/4_cts.inputs

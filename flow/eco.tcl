@@ -49,20 +49,24 @@ foreach inst [$block getInsts] {
 }
 
 # REPAIR
-# Only a check that fails is repaired, so that a layout that meets timing leaves the ECO unchanged. The SRAM
-# inputs count with their hold offset.
+# Setup is repaired where it fails, and hold where it falls below the margin of the earlier stages, which they
+# judged on estimated wires. A layout that meets both leaves the ECO unchanged. The SRAM inputs count with their
+# hold offset.
+set hold_margin 5
 sram_hold_offset set
 set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
+puts [format "ECO start: setup %+.1f ps, hold %+.1f ps against a hold margin of %g ps" $setup_slack $hold_slack \
+  $hold_margin]
 remove_fillers
 global_route -start_incremental
 if {$setup_slack < 0} {
   repair_timing -setup -setup_margin 0
 }
-if {$hold_slack < 0} {
+if {$hold_slack < $hold_margin} {
   set delay_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
   unset_dont_use $delay_cells
-  repair_timing -hold -hold_margin 0
+  repair_timing -hold -hold_margin $hold_margin
   set_dont_use $delay_cells
 }
 
