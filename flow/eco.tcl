@@ -63,26 +63,44 @@ global_route -start_incremental
 if {$setup_slack < 0} {
   repair_timing -setup -setup_margin 0
 }
-if {$hold_slack < $hold_margin} {
-  set delay_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
-  unset_dont_use $delay_cells
-  repair_timing -hold -hold_margin $hold_margin
-  set_dont_use $delay_cells
-}
 
-# A hold end that the repair leaves gets a buffer in front of its pin.
-set hold_ends [find_timing_paths -path_delay min -slack_max -0.01 -group_path_count 200 -endpoint_path_count 1]
+# HOLD BELOW THE MARGIN
+# Each end under the margin gets a delay cell in front of its pin, in up to three rounds. The router's hold
+# repair pads every end that meets the margin narrowly as well, 1,249 cells for four ends on the layout of run
+# 08. An end whose setup slack can't take a delay cell is left and named, and one that still misses stops the
+# stage.
+set delay_cell HB1xp67_ASAP7_75t_L
+set setup_reserve 60
 set index 0
-foreach path_end $hold_ends {
-  set pin [[$path_end path] pin]
-  if {[get_property $pin is_port]} {
-    continue
+for {set round 1} {$round <= 3} {incr round} {
+  set hold_ends [find_timing_paths -path_delay min -slack_max [expr {$hold_margin - 0.01}] -group_path_count 1000 \
+                   -endpoint_path_count 1]
+  set inserted 0
+  foreach path_end $hold_ends {
+    set pin [[$path_end path] pin]
+    if {[get_property $pin is_port]} {
+      continue
+    }
+    set name [get_full_name $pin]
+    set setup_paths [find_timing_paths -path_delay max -to [get_pins $name] -group_path_count 1]
+    if {[llength $setup_paths] && [get_property [lindex $setup_paths 0] slack] < $setup_reserve} {
+      puts "hold end left at [format %.1f [get_property $path_end slack]] ps: $name has too little setup slack"
+      continue
+    }
+    insert_buffer -buffer_cell $delay_cell -load_pins [get_pins $name] -buffer_name eco_hold_$index \
+      -net_name eco_hold_net_$index
+    incr index
+    incr inserted
   }
-  insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [get_pins [get_full_name $pin]] \
-    -buffer_name eco_hold_$index -net_name eco_hold_net_$index
-  incr index
+  if {!$inserted} {
+    break
+  }
 }
 puts "hold buffers in front of pins: $index"
+set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
+if {$hold_slack < 0} {
+  error [format "hold still fails by %.1f ps after the ECO" [expr {-$hold_slack}]]
+}
 sram_hold_offset unset
 
 # Cells that the ECO left alone are locked while the new and resized ones are legalized, so that their wires stay.
