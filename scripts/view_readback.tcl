@@ -117,11 +117,8 @@ if {$step eq "view"} {
 
   read_view_constraints
 
-  # The arcs of the view were timed with the block's own derates. The SDC's global derate would scale them a
-  # second time, so the view cell is taken at 1.
-  foreach side {early late} {
-    set_timing_derate -$side -cell_delay 1.0 [get_lib_cells */$cell]
-  }
+  # The arcs of the view hold the tables' delays without the block's derates, so the constraints' global derate
+  # applies to the view cell as it does to the cells of the block, and as a chip's would.
   write_port_figures [check_env READBACK_OUTPUT]
   puts "CHECK PASS view_readback: view figures at $corner"
   exit 0
