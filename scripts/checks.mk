@@ -20,12 +20,12 @@ CHECK_CORNERS := SS TT FF
 STALL_CORNERS := SS FF
 CELL_MODELS := $(CHECKS_DIR)/cells/asap7_cells.v
 CHECK_TARGETS := check-four-state check-scan-shift check-slvt-share check-utilization check-clock-report \
-  check-idle-ratio check-stall-paths
+  check-idle-ratio check-stall-paths check-stall-runs
 
 CHECKS_ENV = FLOW_HOME=$(FLOW_HOME) PLATFORM_DIR=$(PLATFORM_DIR) CHECK_THREADS=$(CHECK_THREADS) \
   CHECK_DEF=$(FINAL_DEF) CHECK_SPEF=$(CHECK_SPEF) SIM4=$(SIM4) OPENROAD=$(OPENROAD) CELL_MODELS=$(CELL_MODELS)
 
-.PHONY: checks test-checks $(CHECK_TARGETS) check-four-state-rtl check-four-state-netlist check-stall-runs
+.PHONY: checks test-checks $(CHECK_TARGETS) check-four-state-rtl check-four-state-netlist
 
 # Every check runs, whatever the one before gave, and the last line counts the failures.
 checks:
@@ -151,15 +151,73 @@ check-idle-ratio: $(FINAL_NETLIST) $(FINAL_DEF) $(CHECK_SPEF) $(FUNC_SDC) $(CELL
 	$(CHECKS_ENV) CHECK_DIR=$(CHECKS_DIR) CHECK_SDC=$(FUNC_SDC) BENCH_FILES="$(BENCH_FILES)" BENCH_TOP=$(BENCH_TOP) \
 	  PERIOD_NS=$(PERIOD_NS) scripts/idle_ratio.sh $(FINAL_NETLIST)
 
+# LEAKAGE AND FEED PITCH
+# Both take the workload activity that check-idle-ratio records, and neither is part of the checks. The SRAM
+# views are typical only, so the SRAM leakage is the same estimate at every corner. The drop is computed at
+# the sign-off configuration's feed points and at twice their pitch.
+WORKLOAD_SAIF = $(CHECKS_DIR)/idle_ratio/workload.saif
+POWER_CONFIG ?= signoff/hornsea_dqc.toml
+IR_FIGURES := $(foreach rail,VDD VSS,$(foreach pitch,nominal double,$(rail)_$(pitch)_drop_mv $(rail)_$(pitch)_drop_pct))
+
+.PHONY: check-leakage check-ir-pitch
+
+check-leakage: $(FINAL_DEF) $(CHECK_SPEF) $(FUNC_SDC)
+	@mkdir -p $(CHECKS_DIR)/leakage
+	@[ -s $(WORKLOAD_SAIF) ] || { echo "CHECK FAIL leakage: no $(WORKLOAD_SAIF), which check-idle-ratio writes"; exit 1; }; \
+	failed=0; \
+	for corner in $(CHECK_CORNERS); do \
+	  log=$(CHECKS_DIR)/leakage/power_$$corner.log; \
+	  rm -f $(CHECKS_DIR)/leakage/power_leakage_$$corner.txt; \
+	  $(CHECKS_ENV) CHECK_DIR=$(CHECKS_DIR)/leakage CHECK_LABEL=leakage_$$corner CHECK_CORNER=$$corner CHECK_SDC=$(FUNC_SDC) \
+	    CHECK_SAIF=$(WORKLOAD_SAIF) CHECK_SAIF_SCOPE=$(BENCH_TOP)/dut $(OPENROAD) -no_init -exit scripts/power.tcl > $$log 2>&1; \
+	  status=$$?; \
+	  if [ $$status -ne 0 ] || ! grep -q '^CHECK PASS' $$log; then failed=1; echo "FAIL $$corner ($$log)"; grep '^CHECK' $$log; fi; \
+	done; \
+	printf '%-6s %12s %12s %12s\n' corner cells_mw sram_mw block_mw; \
+	for corner in $(CHECK_CORNERS); do \
+	  figures=$(CHECKS_DIR)/leakage/power_leakage_$$corner.txt; \
+	  values=$$(for name in cell_leakage_mw macro_leakage_mw design_leakage_mw; do \
+	    sed -n "s/^leakage_$${corner}_$$name //p" $$figures 2> /dev/null; done); \
+	  if [ $$(echo $$values | wc -w) -ne 3 ]; then failed=1; echo "FAIL $$corner: figures missing from $$figures"; \
+	  else printf '%-6s %12s %12s %12s\n' $$corner $$values; fi; \
+	done; \
+	[ $$failed -eq 0 ]
+
+check-ir-pitch: $(FINAL_DEF) $(CHECK_SPEF) $(FUNC_SDC) $(POWER_CONFIG)
+	@mkdir -p $(CHECKS_DIR)/ir_pitch
+	@[ -s $(WORKLOAD_SAIF) ] || { echo "CHECK FAIL ir_pitch: no $(WORKLOAD_SAIF), which check-idle-ratio writes"; exit 1; }; \
+	figures=$(CHECKS_DIR)/ir_pitch/ir_pitch.txt; \
+	rm -f $$figures $(CHECKS_DIR)/ir_pitch/instance_power.txt; \
+	for step in power grid; do \
+	  $(CHECKS_ENV) CHECK_DIR=$(CHECKS_DIR)/ir_pitch CHECK_IR_STEP=$$step CHECK_SDC=$(FUNC_SDC) CHECK_SAIF=$(WORKLOAD_SAIF) \
+	    CHECK_SAIF_SCOPE=$(BENCH_TOP)/dut CHECK_POWER_CONFIG=$(POWER_CONFIG) $(OPENROAD) -no_init -exit scripts/ir_pitch.tcl \
+	    > $(CHECKS_DIR)/ir_pitch/ir_pitch_$$step.log 2>&1; \
+	  status=$$?; grep -E '^(VDD|VSS|FIGURE|CHECK)' $(CHECKS_DIR)/ir_pitch/ir_pitch_$$step.log; \
+	  if [ $$status -ne 0 ] || ! grep -q '^CHECK PASS' $(CHECKS_DIR)/ir_pitch/ir_pitch_$$step.log; then \
+	    echo "see $(CHECKS_DIR)/ir_pitch/ir_pitch_$$step.log"; exit 1; fi; \
+	done; \
+	for name in $(IR_FIGURES); do \
+	  grep -q "^$$name " $$figures || { echo "CHECK FAIL ir_pitch: no $$name in $$figures"; exit 1; }; \
+	done
+
 # BAD INPUTS
-# Each generator writes a faulty copy of one input and passes only when its check fails on that copy.
+# Each generator writes a faulty copy of one input and passes only when its check fails on that copy. The
+# sign-off excerpts are cut from the sign-off folder of the same layout, and the view read-back takes the
+# layout's own views and slow-corner SPEF. A test whose input is missing fails.
+SIGNOFF_DIR ?= build/signoff/hornsea_dqc
+VIEW_SPEF ?= $(LAYOUT_DIR)/final_SS.spef
+
+TEST_ENV = $(CHECKS_ENV) CHECKS_DIR=$(CHECKS_DIR) LAYOUT_DIR=$(LAYOUT_DIR) SIGNOFF_DIR=$(SIGNOFF_DIR) VIEW_SPEF=$(VIEW_SPEF) \
+  FINAL_NETLIST=$(FINAL_NETLIST) SCAN_CHAINS=$(SCAN_CHAINS) SYNTH_NETLIST=$(SYNTH_NETLIST) FUNC_SDC=$(FUNC_SDC) \
+  CHECK_SDC=$(FUNC_SDC) RTL_FILES="$(RTL_FILES)" BENCH_FILES="$(BENCH_FILES)" BENCH_TOP=$(BENCH_TOP) PERIOD_NS=$(PERIOD_NS)
+
 test-checks: $(FINAL_NETLIST) $(FINAL_DEF) $(SCAN_CHAINS) $(SYNTH_NETLIST) $(CHECK_SPEF) $(CELL_MODELS)
 	@mkdir -p $(CHECKS_DIR)
 	@failed=0; \
 	for test in tests/*_bad.sh; do \
-	  if $(CHECKS_ENV) CHECKS_DIR=$(CHECKS_DIR) FINAL_NETLIST=$(FINAL_NETLIST) SCAN_CHAINS=$(SCAN_CHAINS) \
-	      SYNTH_NETLIST=$(SYNTH_NETLIST) FUNC_SDC=$(FUNC_SDC) CHECK_SDC=$(FUNC_SDC) RTL_FILES="$(RTL_FILES)" \
-	      BENCH_FILES="$(BENCH_FILES)" BENCH_TOP=$(BENCH_TOP) PERIOD_NS=$(PERIOD_NS) $$test > $(CHECKS_DIR)/$$(basename $$test .sh).log 2>&1; \
-	  then echo "PASS $$test"; else echo "FAIL $$test ($(CHECKS_DIR)/$$(basename $$test .sh).log)"; failed=$$((failed + 1)); fi; \
+	  log=$(CHECKS_DIR)/$$(basename $$test .sh).log; \
+	  if $(TEST_ENV) $$test > $$log 2>&1; then echo "PASS $$test"; \
+	  else echo "FAIL $$test ($$log)"; failed=$$((failed + 1)); fi; \
 	done; \
+	echo "test-checks: $$failed of $$(ls tests/*_bad.sh | wc -l) failed"; \
 	[ $$failed -eq 0 ]

@@ -11,10 +11,10 @@ for file in $RTL_FILES; do
 done
 
 # FAULT
-# The reset synchronizer of the copy never asserts its output, so no register is reset and the control
-# outputs stay unknown.
-sed -i 's/assign sync_rst_n = .*;/assign sync_rst_n = 1'"'"'b1;/' "$bad_dir/rtl/dqc_reset_sync.sv"
-if ! grep -q "assign sync_rst_n = 1'b1;" "$bad_dir/rtl/dqc_reset_sync.sv"; then
+# The bypass cell of the copy's reset synchronizer takes a constant 1 in place of the synchronized reset.
+# In functional mode no register is then reset, and the control outputs stay unknown.
+sed -i 's/\.B2 *(held)/.B2 (1'"'"'b1)/' "$bad_dir/rtl/dqc_reset_sync.sv"
+if ! grep -q "\.B2 (1'b1)" "$bad_dir/rtl/dqc_reset_sync.sv"; then
   echo "four_state_bad: the reset synchronizer has changed, so no bad copy was made"
   exit 1
 fi
