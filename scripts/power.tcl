@@ -60,6 +60,8 @@ foreach part {switching internal leakage} {
 foreach group {sequential combinational clock macro} {
   lappend figures ${label}_${group}_mw [milliwatts $watts($group,total)]
 }
+lappend figures ${label}_macro_leakage_mw [milliwatts $watts(macro,leakage)] \
+  ${label}_design_leakage_mw [milliwatts $watts(design,leakage)]
 lappend figures \
   ${label}_cell_power_mw [milliwatts $watts(cells,total)] \
   ${label}_design_power_mw [milliwatts $watts(design,total)] \
