@@ -201,9 +201,10 @@ def read_clock_report(directory, mode, corner, report):
         def_path = os.path.join(REPOSITORY, def_path)
     if not os.path.isfile(def_path):
         raise ExcerptError(f"{def_path}, read by {log}, is missing")
-    signed = report.get("inputs", {}).get("build/layout/final.def")
-    if not signed:
-        raise ExcerptError("report.json names no build/layout/final.def among its inputs")
+    judged = [value for key, value in report.get("inputs", {}).items() if key.endswith(".def")]
+    if len(judged) != 1:
+        raise ExcerptError(f"report.json names {len(judged)} DEF files among its inputs, not one")
+    signed = judged[0]
     if file_digest(def_path) != signed:
         raise ExcerptError(f"{def_path}, read by {log}, is not the DEF that sign-off judged")
 
