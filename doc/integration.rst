@@ -1,65 +1,282 @@
 Integration notes
 =================
 
-Hornsea-DQC is handed to chip integration as a flat ASAP7 hard macro with its own clock tree and power grid.
-These notes list what the chip must provide and what it gets. Port behaviour is in doc/interface.rst.
+Hornsea-DQC is handed to chip integration as a flat ASAP7 hard macro with its own clock trees and power grid.
+These notes give what the chip must provide and what it gets. Port behaviour is in doc/interface.rst. Every
+figure below is from the layout of release 1.0 (run 08 in runs/, layout of commit a84fb09, signed off), unless
+the text names another run. SRAM timing and power rest on the kit's typical-only SRAM models, so every figure
+that depends on them is an estimate.
 
-Views
------
+Hand-off views
+--------------
 
-``make final`` builds every hand-off view under build/layout/ from a clean checkout:
+``make final`` builds the layout from a clean checkout, and ``make handoff RUN=NN`` collects its views into
+build/handoff/ under the block's own names, with MANIFEST.json. The target rebuilds nothing, and it stops with a
+list of the missing files when a view is absent.
 
 .. list-table::
    :header-rows: 1
 
-   * - View
-     - File
-   * - layout
-     - ``final.gds`` (standard cells merged, the SRAM macros as their kit abstracts)
-   * - abstract
-     - ``final.lef``
-   * - timing
-     - ``final_slow.lib`` (SS, 0.63 V, 100 C) and ``final_fast.lib`` (FF), one corner per session, from the
-       functional constraints without the port driving cells
-   * - netlist
-     - ``final.v`` (fill and taps removed)
-   * - parasitics
-     - ``final.spef``
-   * - constraints
-     - constraints/hornsea_dqc_func.sdc and constraints/hornsea_dqc_shift.sdc
+   * - File
+     - Content
+   * - ``hornsea_dqc.gds``
+     - layout, standard cells merged, the SRAM macros as empty cells (the kit has no SRAM layout)
+   * - ``hornsea_dqc.lef``
+     - abstract of macro ``hornsea_dqc``, class BLOCK, 121.23 x 242.46 um
+   * - ``hornsea_dqc_ss.lib``, ``hornsea_dqc_ff.lib``
+     - timing views at SS (0.63 V, 100 C) and FF, each written in a session that holds its corner alone
+   * - ``hornsea_dqc.v``
+     - routed netlist without fill and taps
+   * - ``hornsea_dqc_ss.spef``, ``hornsea_dqc_ff.spef``
+     - parasitics of each corner that sign-off times. The kit has one set of extraction rules, so the two files
+       hold the same extraction.
+   * - ``hornsea_dqc_func.sdc``, ``hornsea_dqc_shift.sdc``
+     - the constraints of each mode as the timer holds them on the final layout, with every budget resolved to
+       a number
+   * - ``MANIFEST.json``
+     - size and SHA-256 of every file, the run that built the layout (``unnamed`` unless ``RUN`` is given), the
+       commit of the checkout that collected them, and whether its tree had changes
 
-None of these is committed. The SRAM timing is the kit's typical-only model, so every figure that depends on it
-is an estimate.
+Reading the views:
 
-Clocks and resets
------------------
+- The abstract needs the kit's technology LEF read first. Signal pins lie on the die edge on M4 to M7, and
+  ``VDD`` and ``VSS`` are the block's M9 straps. The obstructions cover the whole outline on M1 to M9.
+- Times are in ps and capacitances in fF. The arcs of the timing views hold the tables' delays without the
+  block's derates. The chip's on-chip-variation derate applies to the block's cell as to any other. The block's
+  own constraints use 5% on cells and nets.
+- The views were written without a driving cell at the ports, so the chip's drivers set the input slews. The
+  clock pins carry the insertion delay of the block's trees.
+- The resolved constraints count each port budget from a register's clock pin inside the block (its
+  ``-reference_pin``), since the budgets follow the mean clock arrival at the registers.
 
-- ``clk`` at 943 ps and ``pclk`` at 10 ns are asynchronous. The block's tree starts at each clock pin; the
-  insertion delay is reported with each sign-off run (runs/).
-- ``rst_n`` and ``presetn`` may be asserted asynchronously. Their minimum lengths are in doc/interface.rst.
-- ``test_mode`` and ``scan_en`` must be held at 0 in functional use, and ``scan_in[7:0]`` at 0 as well, since
-  the functional constraints hold them by case analysis. ``scan_out`` is then 0.
+``make handoff-check`` reads the collected views back. It checks the abstract against the floorplan (outline, pin
+sides and layers, corner keep-out, pin order, power pins on M9, obstructions on M1 to M9) and against the pins of
+the routed DEF, shape by shape. It then times each Liberty view in a wrapper that brings every port of one
+instance out, and times the routed block from its DEF and SPEF at the same corner, both with the functional
+constraints without their driving cells, and counts the budgets from the clock pins on both sides, as a wrapper
+must. A view that reads better than the block by more than 5 ps in any figure fails the check.
+tests/view_readback_bad.sh and tests/lef_check_bad.sh show the check failing on a doctored view and abstract.
 
-Pins
+Read-back of run 08: the largest difference between view and block in each port group, view minus block. A
+negative difference in slack, or a positive one in a clock-to-output time, means that the view is the more
+pessimistic.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port group
+     - Largest difference, SS
+     - Largest difference, FF
+   * - ``m_axis_q_tdata``
+     - -0.23 ps (hold slack)
+     - -0.26 ps (setup slack)
+   * - ``m_axis_q_tlast``
+     - -0.43 ps (hold slack)
+     - -0.29 ps (setup slack)
+   * - ``m_axis_q_tready``
+     - -0.13 ps (setup slack)
+     - -0.05 ps (hold slack)
+   * - ``m_axis_q_tvalid``
+     - -0.02 ps (setup slack)
+     - -0.09 ps (setup slack)
+   * - ``paddr``
+     - -0.47 ps (hold slack)
+     - -0.05 ps (hold slack)
+   * - ``penable``
+     - -5.90 ps (hold slack)
+     - -2.62 ps (hold slack)
+   * - ``prdata``
+     - -0.29 ps (setup slack)
+     - -0.10 ps (setup slack)
+   * - ``pready``
+     - +0.28 ps (setup slack)
+     - -0.09 ps (hold slack)
+   * - ``psel``
+     - -5.92 ps (hold slack)
+     - -2.61 ps (hold slack)
+   * - ``pslverr``
+     - +0.30 ps (setup slack)
+     - -0.11 ps (hold slack)
+   * - ``pstrb``
+     - -0.83 ps (hold slack)
+     - -0.04 ps (setup slack)
+   * - ``pwdata``
+     - -0.36 ps (hold slack)
+     - -0.04 ps (hold slack)
+   * - ``pwrite``
+     - -0.45 ps (hold slack)
+     - -0.10 ps (hold slack)
+   * - ``s_axis_pq_tdata``
+     - -3.06 ps (setup slack)
+     - -1.64 ps (setup slack)
+   * - ``s_axis_pq_tlast``
+     - -0.06 ps (setup slack)
+     - -0.06 ps (setup slack)
+   * - ``s_axis_pq_tready``
+     - -0.23 ps (hold slack)
+     - -0.12 ps (hold slack)
+   * - ``s_axis_pq_tvalid``
+     - -11.14 ps (setup slack)
+     - -6.44 ps (setup slack)
+   * - ``s_axis_row_tdata``
+     - +0.07 ps (hold slack)
+     - -0.02 ps (setup slack)
+   * - ``s_axis_row_tlast``
+     - +0.08 ps (hold slack)
+     - -0.01 ps (setup slack)
+   * - ``s_axis_row_tready``
+     - -0.22 ps (hold slack)
+     - -0.15 ps (setup slack)
+   * - ``s_axis_row_tuser``
+     - -0.10 ps (setup slack)
+     - -0.02 ps (setup slack)
+   * - ``s_axis_row_tvalid``
+     - +0.08 ps (hold slack)
+     - -0.05 ps (hold slack)
+
+The views read at most 0.3 ps better than the block, and up to 11.1 ps worse at the partial-quotient inputs and
+the APB enables. The whole table is runs/08/view_readback.tsv. The negative hold slacks at the inputs count from the clock pin, 200 ps (SS) and
+120 ps (FF) ahead of the registers' mean clock arrival, and are not faults. ``rst_n`` and ``presetn`` are timed
+in the block only by their path to the reset synchronizers (852 and 915 ps of slack at SS), and the scan ports
+are held by case analysis in the functional mode, so neither is compared. The shift mode is not read back.
+
+Clocks
+------
+
+``clk`` (943 ps) and ``pclk`` (10 ns) are asynchronous to each other, and each has its own tree from its pin.
+The chip balances its clock to the block's registers with the insertion delays below, from sign-off run 08 (mean
+arrival at the registers) and the project's clock report on the same layout (earliest and latest register).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Pin load, SS / FF
+     - Insertion at SS: earliest / mean / latest
+     - Insertion at FF: earliest / mean / latest
+   * - ``clk``
+     - 10.9 / 11.4 fF
+     - 202 / 200 (sign-off) / 240 ps
+     - 115 / 120 (sign-off) / 139 ps
+   * - ``pclk``
+     - 1.24 / 1.39 fF
+     - 221 / 211 (sign-off) / 223 ps
+     - 126 / 123 (sign-off) / 128 ps
+
+The clock report and sign-off extract separately and do not give the same mean (210.6 ps at SS in the report),
+so the earliest and latest registers are the report's and the mean is sign-off's. Skew at the ``clk`` registers
+is 34.5 ps and at the port registers 7.0 ps (sign-off run 08).
+
+Ports
+-----
+
+Each port is timed with a ``BUFx4_ASAP7_75t_L`` driver and a 10 fF load. The budgets of doc/interface.rst count
+from the mean clock arrival at the block's registers. The streams take 425 ps (row inputs), 380 ps
+(partial-quotient inputs) and 470 ps (``m_axis_q_tready`` and every output) of the 943 ps period outside the
+block, and APB takes 4 ns of the 10 ns ``pclk`` period each way. Each port has a buffer in the block. A chip
+that drives a port harder or loads an output less only gains.
+
+Resets
+------
+
+- ``rst_n`` clears the core: the register file returns to its reset values, the status and error flags clear,
+  the three stream handshakes go low and a quotient not yet taken is lost. SRAM contents become undefined, so
+  the alpha powers must be written again. It must stay low for at least 40 ns with both clocks running.
+- ``presetn`` clears only the APB front end. It must stay low for at least 30 ns with ``pclk`` running.
+- Both are asserted asynchronously and released through a two-stage synchronizer in each clock domain they
+  clear.
+- After a core reset, the row and partial-quotient sources must be restarted from the first row of a pass, and
+  only then is START written. No stream port takes a beat between the reset and the next START, so a source that
+  holds TVALID through the reset loses nothing. The quotient sink may stay ready throughout.
+
+Test
 ----
 
-Both input streams are on the west side, the quotient stream with its TREADY on the east side, and APB, scan,
-clocks, resets and test on the south side. Pins are on M4 to M7. Each port is timed with a driver of
-``BUFx4_ASAP7_75t_L`` and a load of 10 fF, with the budgets of doc/interface.rst counted from the mean clock
-arrival at the block's registers.
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Input and output
+     - Clock
+     - Flops
+   * - 0 to 6
+     - ``scan_in[i]``, ``scan_out[i]``
+     - ``clk``
+     - 1,366 or 1,367 each
+   * - 7
+     - ``scan_in[7]``, ``scan_out[7]``
+     - ``pclk``
+     - 87
+
+The chains hold every flop except the eight of the reset synchronizers. Shift runs at up to 100 MHz on both
+clocks, with ``test_mode`` and ``scan_en`` at 1. The tester takes 4 ns of the 10 ns shift period at every port,
+each way. SDFH flops have only an inverted output, so each chain inverts at every flop. In functional use
+``test_mode``, ``scan_en`` and ``scan_in[7:0]`` must be held at 0, and ``scan_out[7:0]`` are then 0, since each
+passes through an AND gate with ``scan_en``. The project's scan-shift check simulates all eight chains on the
+routed netlist and each returns its pattern. The kit and the flow give no ATPG, so fault coverage is not known.
 
 Power
 -----
 
-The supply enters through the block's M9 straps, VDD and VSS, which are its power pins. The chip must contact
-each rail at the points given in the plan (doc/plan.rst, section "Power feed"): every fourth strap, 43.2 um
-apart, and every 39.6 um along it, 18 points a rail. The block's static drop of at most 3% per rail is computed
-with these feed points alone. A chip that feeds the straps more sparsely must budget the difference at its own
-level, since the drops of the two levels add. The SRAMs are counted at 5 mW for each 256x128 and 2 mW for each
-smaller one.
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Standard cells
+     - SRAMs (estimate)
+     - Block
+   * - load at TT, bench ``workload`` (C = 6, one row every 12 cycles)
+     - 26.8 mW
+     - 23.9 mW
+     - 50.7 mW
+   * - idle at TT, bench ``idle`` (clocks running, streams empty)
+     - 2.50 mW
+     - 23.9 mW
+     - 26.4 mW
+   * - leakage at SS (0.63 V, 100 C)
+     - 0.84 mW
+     - 1.03 mW
+     - 1.88 mW
+   * - leakage at FF (0.77 V, 0 C)
+     - 0.055 mW
+     - 1.03 mW
+     - 1.09 mW
+
+These come from the project's checks on the layout of run 08 with the bench's activity over each run's window
+(``make check-idle-ratio check-leakage``). Sign-off's power check reads 72.9 mW at TT over the whole workload
+run, of which 51.9 mW is the SRAMs at the specification's stated power. The kit's FF library is characterised at
+0 C, so leakage at FF is below TT's. The SRAM views are typical only, so their leakage is the same at every
+corner.
+
+The supply enters through the block's M9 straps, ``VDD`` and ``VSS``, which are its power pins. The chip must
+contact each rail at the 18 points of the plan (doc/plan.rst, section Power feed): every fourth strap, 43.2 um
+apart, and every 39.6 um along it. With these points alone, sign-off run 08 reads a static drop of 17.1 mV
+(2.44%) at TT with the workload's activity, within the 3% limit. The project's own grid analysis reads 17.2 mV
+on VDD and 15.4 mV on VSS there, and with every other point in each direction (VDD at x = 16.68 and 103.08 um, VSS
+at x = 13.88 and 100.28 um, both at y = 19.8, 99.0 and 178.2 um) 30.8 mV (4.40%) on VDD and 45.6 mV (6.51%) on
+VSS. The block alone then breaks the 3% limit, so the chip must feed it at the plan's pitch, and its own share of
+the 3% is about 3.8 mV on VDD and 5.6 mV on VSS. The drops of the two levels add.
+
+Stall and idle results
+----------------------
+
+The chip's fabric may drop ``m_axis_q_tready`` in any cycle. The block registers it and freezes its pipeline on
+the next cycle. The freeze and the raw TREADY are single-cycle paths, and no exception covers them. The
+``m_axis_q_tready`` budget of 470 ps is part of that path, so the chip must keep to it. The figures of both
+results are in the README's table, each with its run.
 
 Routing over the block
 ----------------------
 
-Signals inside the block use M1 to M7, and M8 and M9 carry only the block's mesh. The chip may route over the
-block only on layers above M9.
+Signals inside the block use M1 to M7, and M8 and M9 carry the block's power mesh. The abstract obstructs M1 to
+M9 over the whole outline, so the chip routes over the block only above M9 and reaches each pin from outside the
+edge.
+
+Not checked
+-----------
+
+- The SRAMs have typical-only timing and power views and no layout. Their timing and power figures are
+  estimates, and the GDS holds them as empty cells.
+- The kit has no antenna rules and no device-level LVS deck. Sign-off traced metal and vias to the cells' pins.
+- Flat timing of the block inside a chip was not run. The flow keeps 5 ps of hold at every register end for it.
+- The scan shift mode was not read back through the timing views.

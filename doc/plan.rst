@@ -354,8 +354,8 @@ Size
 ----
 
 The block synthesizes to 57,660 cells (9,661 registers) with the planned three inverter multipliers (run 00), and
-the layout adds scan muxes, port buffers, the clock tree and hold and setup repair, for 64,801 placed cells in
-run 07. That is above the estimate of about 50,000 placed cells. Two multipliers would come nearest it (50,963
+the layout adds scan muxes, port buffers, the clock tree and hold and setup repair, for 64,809 placed cells in
+run 08. That is above the estimate of about 50,000 placed cells. Two multipliers would come nearest it (50,963
 synthesized cells), but the inverter then needs 18 cycles a row at C = 6, which misses the row rate of 12.12
 cycles, so the block keeps three. The locked cell ceiling of 100,000 is twice the estimate, since synthesis
 settings alone move the count by about half.
@@ -577,7 +577,7 @@ constraints' derates and no crosstalk. Every repair and report of the flow aims 
 the flow's routed figures must agree with sign-off's within 2% of the period for setup (18.9 ps) and within 3 ps
 for hold, at the route, ECO and final stages, which read extracted wires. These stages print the worst slack of
 each scene, and ``make correlate`` compares the flow's worst ten setup and hold endpoints with sign-off's after a
-sign-off run of the same layout (runs 06 and 07).
+sign-off run of the same layout (runs 06 to 08).
 
 The router's extraction is not sign-off's, and the difference depends on the kind of path:
 
@@ -597,9 +597,11 @@ The router's extraction is not sign-off's, and the difference depends on the kin
      - 1.5 to 3.6 ps optimistic, on the SRAMs' long clock and data wires
      - 5 ps and an offset of 3 ps, on the SRAM clock pins
 
-The ECO stage repairs only a check that fails on its own extraction of the routed database. Its inputs are the
-routed database, its script, the constraints, the router's settings and the extraction rules, and each is
-stamped, so that one commit gives one layout whatever the build folder holds.
+The ECO stage works on its own extraction of the routed database. It repairs setup that fails, and puts a delay
+cell in front of each end whose hold falls below the 5 ps margin, since the earlier stages judged hold on
+estimated wires. In run 08 it lifted eight SRAM inputs. Its inputs are the routed database, its script, the
+constraints, the router's settings and the extraction rules, and each is stamped, so that one commit gives one
+layout whatever the build folder holds.
 
 RTL freeze
 ----------

@@ -58,7 +58,6 @@ Runs
      - 0
      - 0
      - 10,234
-
    * - 05 (05_clean_make_signoff.rst)
      - 5ae0146
      - make signoff from a clean checkout, SIGNOFF PASS
@@ -68,6 +67,33 @@ Runs
      - 0
      - 0
      - 10,234
+   * - 06 (06_flow_signoff_correlation.rst)
+     - 7d95aa8
+     - GDS with the router aimed at sign-off, sign-off timing only
+     - +37.4 ps
+     - 0
+     - +3.4 ps
+     - 0
+     - 0
+     -
+   * - 07 (07_signoff_aim_fixed.rst)
+     - a2639b4
+     - whole sign-off, SIGNOFF PASS
+     - +37.9 ps
+     - 0
+     - +2.5 ps
+     - 0
+     - 0
+     - 9,675
+   * - 08 (08_signoff_3.rst)
+     - a84fb09
+     - whole sign-off, SIGNOFF PASS, layout of release 1.0
+     - +37.9 ps
+     - 0
+     - +5.3 ps
+     - 0
+     - 0
+     - 9,675
 
 WNS is setup at SS and hold at FF, from sign-off's own extraction where the run reached it. Cell area is
 sign-off's, without fill, decap and taps.

@@ -4,16 +4,16 @@ hornsea_dqc,bench_idle_end_ns,6613.3
 hornsea_dqc,bench_idle_start_ns,2841.3
 hornsea_dqc,bench_load_end_ns,20347.6
 hornsea_dqc,bench_load_start_ns,11656.9
-hornsea_dqc,cell_area_um2,10234
+hornsea_dqc,cell_area_um2,9675.3
 hornsea_dqc,core_area_um2,28612.5
 hornsea_dqc,die_area_um2,29393.4
 hornsea_dqc,excepted_endpoints,2800
 hornsea_dqc,exceptions,17
-hornsea_dqc,hold_slack_ns,0.01026
+hornsea_dqc,hold_slack_ns,0.005291
 hornsea_dqc,max_delays_ns,10.943
 hornsea_dqc,period_ns,0.943
-hornsea_dqc,power_mw,73.8675
-hornsea_dqc,setup_slack_ns,0.123525
+hornsea_dqc,power_mw,72.8567
+hornsea_dqc,setup_slack_ns,0.037911
 hornsea_dqc,synth_cells,57660
 hornsea_dqc,timed_endpoints,40722
-hornsea_dqc,wire_length_um,429275
+hornsea_dqc,wire_length_um,427470

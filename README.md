@@ -6,55 +6,74 @@ extension F_p[X]/(X^4 - 11) and adds the partial quotient, one row every max(2C,
 inverses come from Montgomery's batch inversion over batches of 256 rows, with one extension inversion per batch.
 It is a flat ASAP7 hard macro, top module `hornsea_dqc`, with eight SRAM macros.
 
-<img src="runs/layout.png" alt="Routed layout: the four 256x128 SRAMs across the top, the point and alpha SRAMs below them, M7 wires" width="160">
+<img src="runs/layout_units.png" alt="Placed cells shaded by unit: row ingress and column combiner on the west side beside the stream pins, the batch inverter under its SRAMs, the quotient stage running to the east pins" width="360">
 
-The picture is the routed layout of run 04 (macro outlines and M7 wires).
+The picture is the placed layout of run 08, the cells shaded by unit, with the SRAMs and pin groups
+(runs/layout.png shows the routed layout).
+
+## Release 1.0
+
+Release 1.0 is tag `v1.0`. Its figures come from run 08, the layout of commit a84fb09, which sign-off passed
+(SIGNOFF PASS, outline goal met). Later commits change only documents, checks and hand-off scripts, none of the
+layout's inputs. The release notes are doc/release_notes.rst, and the hand-off is described in
+doc/integration.rst.
 
 ## Targets and results
 
-All figures are from run 04 (runs/04_signoff_2.rst), the layout of commit ca01d59 (RTL freeze), unless the
-row says otherwise. SRAM timing and power rest on the kit's typical-only abstract models, so figures that
-depend on them are estimates.
+Sign-off figures are from run 08 (runs/08_signoff_3.rst), the layout of commit a84fb09. The stall, idle-power and
+leakage figures are from the project's own checks on the same layout. SRAM timing and power rest on the kit's
+typical-only SRAM models, so figures that depend on them are estimates.
 
 | Target | Specification | Measured |
 |---|---|---|
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed, 6 not applicable |
-| Core clock, SS 0.63 V 100 C, 5% OCV, 30 ps | 943 ps | setup slack +123.5 ps |
-| Hold, FF, 8 ps uncertainty | met | +10.3 ps |
-| Scan shift mode, 100 MHz | met | setup +5.54 ns, hold +10.3 ps |
+| Core clock, SS 0.63 V 100 C, 5% OCV, 30 ps | 943 ps | setup slack +37.9 ps |
+| Hold, FF, 8 ps uncertainty | met | +5.3 ps |
+| Scan shift mode, 100 MHz | met | setup +5.52 ns, hold +5.3 ps |
 | Throughput at C = 6 (bench workload) | at most 12.12 cycles a row | 12.000 |
-| Stall in one cycle, no exception | met | freeze path +258.9 ps at SS, raw TREADY path +144.4 ps; no exception covers them |
-| Random backpressure bit-exact | met | bench `backpressure`, `stall_sweep`, RTL and both netlists |
-| Idle power of standard cells | at most 15% of full load | 8.82% (2.48 mW against 28.14 mW, TT) |
-| Static IR drop per rail | at most 3% | 2.46% (17.2 mV) |
-| SLVT share | at most 35% of cells | 20.17% |
-| Outline | 2:1 at 54% start | 121.23 x 242.46 um, 53.76% start, 60.76% final |
-| Cells | about 50,000 (ceiling 100,000) | 57,660 synthesized, 71,457 placed |
+| Stall in one cycle, no exception | met | freeze path +244.0 ps setup at SS, +10.2 ps hold at FF; raw TREADY +103.7 ps and +16.8 ps; both modes, no exception covers them |
+| Random backpressure bit-exact | met | bench `backpressure` and `stall_sweep` on the RTL, the synthesized and the routed netlist |
+| Idle power of standard cells | at most 15% of full load | 9.33% (2.50 mW against 26.79 mW, TT) |
+| Static IR drop per rail | at most 3% | 2.44% (17.1 mV) |
+| SLVT share | at most 35% of cells | 3.77% |
+| Outline | 2:1 at 54% start; die at most 29,400 um2 | 121.23 x 242.46 um (29,393 um2), 53.76% start, 58.81% final |
+| Cells | about 50,000 | 57,660 synthesized, 64,809 placed |
 | Scan | eight chains | 8 chains, each returns its pattern in the shift simulation |
 | DRC, LVS, routing | clean | 0 router markers, DRC and LVS pass |
 | Coverage | 90% lines and branches | 98.2% lines, 97.8% branches |
 | Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 |
+| Flow against sign-off | within 2% of the period (setup), 3 ps (hold) | 8.0 ps and 0.5 ps (run 08) |
+
+The locked cell ceiling is 100,000, twice the estimate, since synthesis settings alone move the count by about
+half. The block stays above the estimate with the three inverter multipliers that the row rate needs (doc/plan.rst,
+section Size).
 
 Flat timing across a hierarchy does not apply, since the block is one flat level.
+
+The stall figures are the worst over all endpoints of each group, at SS for setup and FF for hold, in both modes
+(`make check-stall-paths`). By kind of endpoint, the freeze reaches 489 register inputs, 8 scan inputs, 123
+clock-gate enables and 8 SRAM enables, and the raw TREADY 13 register inputs and 2 clock-gate enables. The idle
+ratio uses the bench's `idle` run (2,841.3 to 6,613.3 ns, clocks running, streams empty) against the steady part
+of its `workload` run (11,656.9 to 20,347.6 ns) at TT. The clock tree is 1.47 mW of the 2.50 mW at idle and 3.62
+mW of the 26.79 mW under load (`make check-idle-ratio`).
 
 ## Status
 
 Closed: the specification, reference model and RTL of all five units; the top-level bench (ten runs, bit-exact
 against the model); constraints for the functional and scan-shift modes; synthesis, scan, floorplan, power grid,
-placement, clock tree, routing, ECO stage and GDS; the whole sign-off run, which passes; the project's own checks;
-RTL freeze at commit ca01d59.
+placement, clock tree, routing, ECO stage and GDS; the whole sign-off run, which passes with the outline goal;
+the project's own checks; timing that agrees with sign-off within the plan's bounds; the hand-off views with
+their read-back; RTL freeze at commit ca01d59. The pending list is empty.
 
 Open:
 
-- The ECO stage exists and runs clean, but no ECO has been needed, so it has only been run with nothing to fix.
-- The kit has no SRAM layouts or slow and fast SRAM views, and no antenna rules. The GDS holds the SRAMs as
-  abstracts, and the SRAM figures are estimates.
+- The kit has no SRAM layouts or slow and fast SRAM views, and no antenna rules or device-level LVS deck. The GDS
+  holds the SRAMs as empty cells, and the SRAM figures are estimates.
 - Four mutants survive that no test can tell from the design (doc/plan.rst, section Verification).
+- Flat timing of the block inside a chip has not been run. The block keeps 5 ps of hold at its ends for it.
+- The bench's stall sweep reaches all frame phases only in its paced part, by a port-level estimate.
 
-signoff/pending holds one project row: the locked cell count is twice the planned size (see the row).
-
-`make ci` passed all seven steps from a clean clone of commit e9e0b31 in 10.7 minutes. `make signoff` from a
-clean clone of commit 5ae0146 repeated run 04 with the same figures and all own checks passing (run 05).
+`make ci` passed all seven steps from a clean clone of commit e9e0b31 in 10.7 minutes.
 
 ## Use
 
@@ -64,8 +83,11 @@ equivalence, which tools/README.rst names with their versions and steps.
 
     make ci          # the test command: lock, design, bench, mutants and coverage; the flow through placement;
                      # equivalence; the early sign-off run; the floorplan check
-    make final       # synthesis to GDS and the hand-off views under build/layout/
+    make final       # synthesis to GDS and the timing views under build/layout/
     make signoff     # everything from a clean checkout, then the whole sign-off run and the own checks
+    make handoff     # the views of build/layout/ with a manifest, under build/handoff/ (RUN=NN names the run)
+    make handoff-check  # the views read back against the routed block
+    make correlate   # the flow's timing against the last sign-off run, endpoint by endpoint
     make bench       # the bench in both simulators
 
 build/ holds every result and is never committed; make rebuilds it from the committed files, and a stage runs
@@ -76,11 +98,11 @@ again when the content of its inputs changes.
 | Folder | Contents |
 |---|---|
 | rtl/ | SystemVerilog, one module a file |
-| model/, tb/, tests/ | reference model, top-level bench, SRAM and cell models, unit benches, own check benches |
+| model/, tb/, tests/ | reference model, top-level bench, SRAM and cell models, unit benches, bad-input tests of the own checks |
 | constraints/ | SDC of the `func` and `shift` modes |
-| flow/ | layout scripts by stage and their make rules |
-| scripts/ | the project's own sign-off checks |
-| signoff/ | locked limits, sign-off configuration, pending list |
+| flow/ | layout scripts by stage, the hand-off, and their make rules |
+| scripts/ | the project's own sign-off checks and run-record scripts |
+| signoff/ | locked limits and sign-off configuration |
 | tools/ | everything that names the four installed tools |
-| doc/ | plan (specification), interface, design review, integration notes |
-| runs/ | table of runs, run records, sign-off excerpts, layout picture |
+| doc/ | plan (specification), interface, design review, integration notes, release notes |
+| runs/ | table of runs, run records, sign-off excerpts, layout pictures |
