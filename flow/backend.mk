@@ -142,5 +142,5 @@ correlate: $(LAYOUT_DIR)/6_eco.odb $(LAYOUT_DIR)/final_SS.spef
 	  $(PNR) -exit flow/correlate.tcl > $(CORRELATE_DIR)/correlate.log 2>&1 || { tail -20 $(CORRELATE_DIR)/correlate.log; exit 1; }
 	@grep '^scene slacks' $(CORRELATE_DIR)/correlate.log
 	@python3 scripts/correlation_table.py $(CORRELATE_DIR)/endpoints.tsv $(SIGNOFF_DIR)/timing/func/SS/setup.rpt \
-	  $(SIGNOFF_DIR)/timing/func/FF/hold.rpt --setup-bound $(shell echo "$(PERIOD_NS) * 20" | bc) --hold-bound 3 \
+	  $(SIGNOFF_DIR)/timing/func/FF/hold.rpt --setup-bound $(shell awk 'BEGIN { print $(PERIOD_NS) * 20 }') --hold-bound 3 \
 	  > $(CORRELATE_DIR)/table.tsv; status=$$?; tail -1 $(CORRELATE_DIR)/table.tsv; exit $$status
