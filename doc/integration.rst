@@ -134,11 +134,12 @@ pessimistic.
      - +0.08 ps (hold slack)
      - -0.05 ps (hold slack)
 
-The views read at most 0.3 ps better than the block, and up to 11.1 ps worse at the partial-quotient inputs and
-the APB enables. The whole table is runs/08/view_readback.tsv. The negative hold slacks at the inputs count from the clock pin, 200 ps (SS) and
-120 ps (FF) ahead of the registers' mean clock arrival, and are not faults. ``rst_n`` and ``presetn`` are timed
-in the block only by their path to the reset synchronizers (852 and 915 ps of slack at SS), and the scan ports
-are held by case analysis in the functional mode, so neither is compared. The shift mode is not read back.
+The views read at most 0.3 ps better than the block, and up to 11.1 ps worse at the partial-quotient inputs and the
+APB enables. The whole table is runs/08/view_readback.tsv. The negative hold slacks at the inputs count from the
+clock pin, 200 ps (SS) and 120 ps (FF) ahead of the registers' mean clock arrival, and are not faults. ``rst_n``
+and ``presetn`` are timed in the block only by their path to the reset synchronizers (852 and 915 ps of slack at
+SS), and the scan ports are held by case analysis in the functional mode, so neither is compared. The shift mode is
+not read back.
 
 Clocks
 ------
