@@ -73,7 +73,7 @@ Open:
 - Flat timing of the block inside a chip has not been run. The block keeps 5 ps of hold at its ends for it.
 - The bench's stall sweep reaches all frame phases only in its paced part, by a port-level estimate.
 
-`make ci` passed all seven steps from a clean clone of commit e9e0b31 in 10.7 minutes.
+`make ci` passed all seven steps from a clean clone of commit 02829f4, with an empty HOME, in 11.9 minutes.
 
 ## Use
 
