@@ -263,8 +263,34 @@ Stall and idle results
 
 The chip's fabric may drop ``m_axis_q_tready`` in any cycle. The block registers it and freezes its pipeline on
 the next cycle. The freeze and the raw TREADY are single-cycle paths, and no exception covers them. The
-``m_axis_q_tready`` budget of 470 ps is part of that path, so the chip must keep to it. The figures of both
-results are in the README's table, each with its run.
+``m_axis_q_tready`` budget of 470 ps is part of that path, so the chip must keep to it. On the layout of run 08
+(commit a84fb09), ``make check-stall-paths`` gives, worst over both modes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path group
+     - Endpoints
+     - Setup at SS
+     - Hold at FF
+   * - freeze, from the eight registered TREADY and TVALID copies
+     - 489 register inputs, 8 scan inputs, 123 clock-gate enables, 8 SRAM enables
+     - +244.0 ps
+     - +10.2 ps
+   * - raw TREADY, from ``m_axis_q_tready``
+     - 13 register inputs, 2 clock-gate enables
+     - +103.7 ps
+     - +16.8 ps
+
+The bench's ``backpressure`` and ``stall_sweep`` runs, which drop TREADY at random and in every frame phase, are
+bit-exact on the RTL, the synthesized netlist and the routed netlist (``make check-stall-runs``, and sign-off
+run 08's gate-level runs).
+
+An idle block (clocks running, streams empty, bench run ``idle`` from 2,841.3 to 6,613.3 ns) draws 2.50 mW in its
+standard cells at TT, 9.33% of the 26.79 mW under load (bench run ``workload`` from 11,656.9 to 20,347.6 ns), against
+the limit of 15%. Switching, internal and leakage power are 0.81, 1.59 and 0.10 mW at idle and 12.11, 14.59 and
+0.10 mW under load. The clock tree's group is 1.47 mW at idle and 3.62 mW under load (``make check-idle-ratio`` on
+the layout of run 08).
 
 Routing over the block
 ----------------------
