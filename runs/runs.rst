@@ -94,6 +94,15 @@ Runs
      - 0
      - 0
      - 9,675
+   * - 09 (09_release_1_0.rst)
+     - cf4a2b6 (tag v1.0)
+     - make signoff from a clean clone, and signoff run --release, both SIGNOFF PASS
+     - +37.9 ps
+     - 0
+     - +5.3 ps
+     - 0
+     - 0
+     - 9,675
 
 WNS is setup at SS and hold at FF, from sign-off's own extraction where the run reached it. Cell area is
 sign-off's, without fill, decap and taps.

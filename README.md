@@ -13,10 +13,11 @@ The picture is the placed layout of run 08, the cells shaded by unit, with the S
 
 ## Release 1.0
 
-Release 1.0 is tag `v1.0`. Its figures come from run 08, the layout of commit a84fb09, which sign-off passed
-(SIGNOFF PASS, outline goal met). Later commits change only documents, checks and hand-off scripts, none of the
-layout's inputs. The release notes are doc/release_notes.rst, and the hand-off is described in
-doc/integration.rst.
+Release 1.0 is tag `v1.0` (commit cf4a2b6). Its figures come from run 08, the layout of commit a84fb09, which
+sign-off passed (SIGNOFF PASS, outline goal met). The commits after a84fb09 change none of the layout's inputs.
+`make signoff` from a clean clone of the tag rebuilt the same layout byte for byte and gave the same figures, and
+`signoff run --release` passed on it with nothing open (run 09). The release notes are doc/release_notes.rst, and
+the hand-off is described in doc/integration.rst.
 
 ## Targets and results
 
