@@ -73,6 +73,10 @@ Open:
 - Four mutants survive that no test can tell from the design (doc/plan.rst, section Verification).
 - Flat timing of the block inside a chip has not been run. The block keeps 5 ps of hold at its ends for it.
 - The bench's stall sweep reaches all frame phases only in its paced part, by a port-level estimate.
+- The stall check counts 8 scan-input endpoints of the freeze in the functional mode and 3 in the shift mode;
+  all are timed and met, but the cause of the difference is not found (run 08).
+- The router's extraction reads hold at the SRAM inputs up to 3.6 ps better than sign-off's. The flow counts a
+  3 ps offset there instead of removing the cause (doc/plan.rst, section Timing closure).
 
 `make ci` passed all seven steps from a clean clone of commit 02829f4, with an empty HOME, in 11.9 minutes.
 
