@@ -78,7 +78,7 @@ Open:
 - The router's extraction reads hold at the SRAM inputs up to 3.6 ps better than sign-off's. The flow counts a
   3 ps offset there instead of removing the cause (doc/plan.rst, section Timing closure).
 
-`make ci` passed all seven steps from a clean clone of commit 02829f4, with an empty HOME, in 11.9 minutes.
+`make ci` passed all seven steps from a clean clone of commit 00bee0d, with an empty HOME, in 13.5 minutes.
 
 ## Use
 
