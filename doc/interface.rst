@@ -124,6 +124,9 @@ An empty input stream stalls only its own side of the pipeline. When ``m_axis_q_
 waits, the whole pipeline stops on the next cycle, with at most two quotients held at the output. Both inputs
 keep their two-entry skid buffers running, so no beat is lost or taken twice at any point of a stall.
 
+The pipeline is frozen in a cycle when ``m_axis_q_tvalid`` is 1 and ``m_axis_q_tready`` was 0 in the cycle
+before. STALL_CYCLES counts these cycles for each pass.
+
 Function
 --------
 
@@ -163,8 +166,8 @@ Register map
    * - 0x000
      - ID
      - RO
-     - 0x44514301
-     - identification
+     - 0x44514302
+     - identification; bits 7:0 give the revision
    * - 0x004
      - CTRL
      - WO
@@ -210,6 +213,11 @@ Register map
      - RW
      - 0
      - limbs of S
+   * - 0x040
+     - STALL_CYCLES
+     - RO
+     - 0
+     - bits 23:0, cycles of this pass frozen by the quotient stream, saturating
    * - 0x800 to 0xFFC
      - ALPHA
      - WO
@@ -232,6 +240,15 @@ transferred: BUSY clears and DONE sets.
 
 ERROR flags are sticky. Writing 1 to a flag clears it, at any time. A flag raised in the same cycle as its clear
 stays set.
+
+STALL_CYCLES counts the ``clk`` cycles of a pass in which the pipeline is frozen (see Throughput and
+backpressure). A cycle counts when BUSY is 1, ``m_axis_q_tvalid`` is 1 and ``m_axis_q_tready`` was 0 in the cycle
+before. The count stops at 2^24 - 1. An accepted START and ``rst_n`` clear it, and it holds its value after DONE
+until the next START. A read while BUSY returns the count of one cycle between the access's request and its
+response, never bits of two counts.
+
+ID gives the layout's revision in bits 7:0. Revision 01 is release 1.0, which has no STALL_CYCLES, and revision
+02 is release 1.1. On revision 01 an access to 0x040 is refused.
 
 Requests that meet
 ~~~~~~~~~~~~~~~~~~

@@ -298,6 +298,9 @@ Freezing only with a quotient waiting matters because an AXI4-Stream receiver ma
 TVALID. The freeze path closes in one cycle with no timing exception. ``dqc_stall_ctrl`` keeps four copies of
 both source registers, one per unit, so each copy drives a local tree.
 
+From release 1.1 the pass sequencer counts the frozen cycles of each pass for STALL_CYCLES, from the quotient
+stage's copy of the freeze (see Release 1.1 ECO).
+
 Four parts stay outside the freeze: the input skid buffers and their TREADY registers; the SRAM capture
 registers, which load on the cycle after each read, frozen or not, because a macro's output is undefined after
 an edge with its enable low; the output stage, which runs on the raw TREADY; and the APB handshake, the register
@@ -610,6 +613,31 @@ The RTL is frozen at commit ca01d59. The outline was derived from that commit's 
 of cells and 7,042.5 um2 of macros at 54%) and is pinned in ``flow/floorplan.cfg``: a die of 121.23 x 242.46 um
 (29,393 um2) and a core of 119.07 x 240.30 um, at 53.76% starting utilization. From here on an RTL change needs a
 reason from a report, a review finding or a failing test, and is recorded in runs/.
+
+Release 1.1 ECO
+---------------
+
+Release 1.1 adds the STALL_CYCLES register at 0x040 and raises the ID's revision to 02 (doc/interface.rst,
+Register map). The count sits in the pass sequencer beside ROWS_IN and QUOTIENTS_OUT. It is 24 bits wide,
+cleared by the START pulse, and counts up while BUSY and the quotient stage's copy of the freeze are both 1,
+stopping at all ones. The register file decodes 0x040 as a read-only word and returns the count zero-extended.
+The freeze is taken from the quotient stage's copy (``freeze[3]``) because that copy already drives the output
+side of the pipeline, and the stall controller keeps its four copies as they are.
+
+The change is made as a functional ECO on the routed layout of release 1.0, which is the base. That layout is
+handed off: the chip holds its abstract, its timing views and its pin budgets, and its timing, drop and power
+were signed off. Placing and routing the block again would move every cell and reopen all of that for 24 flops
+and a read multiplexer. The ECO leaves every cell that closed timing where it is, so only the new logic and the
+nets it touches need closing again, and the abstract stays that of release 1.0.
+
+The RTL, the flow scripts and the constraints of release 1.0 stay as they are, so that make rebuilds the base
+from the committed files. The RTL, model and bench changes of release 1.1 are one patch in eco/, which make
+applies to a copy of the sources. The patched RTL is synthesized with the flow's own synthesis, and the patch
+stage copies into the routed base only the logic that the base lacks: the fan-in cones of the new registers
+and of those whose next state changed, down to the nets that the base already has. New cells go into free
+sites near their logic while every base cell is locked, and only the nets that the patch touches are routed
+again. The sign-off configuration of the ECO holds the result against the base's final DEF with a ``[frozen]``
+table and proves it equal to the patched RTL.
 
 Verification
 ------------
