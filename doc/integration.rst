@@ -57,9 +57,11 @@ constraints without their driving cells, and counts the budgets from the clock p
 must. A view that reads better than the block by more than 5 ps in any figure fails the check.
 tests/view_readback_bad.sh and tests/lef_check_bad.sh show the check failing on a doctored view and abstract.
 
-Read-back of run 08: the largest difference between view and block in each port group, view minus block. A
-negative difference in slack, or a positive one in a clock-to-output time, means that the view is the more
-pessimistic.
+Read-back of run 08 (``make handoff-check`` on its layout): the largest difference between view and block in each
+port group, view minus block. Both sides are clock-pin readings. The wrapper has no registers, so the view and the
+block alike count every port budget from the edge at the ``clk`` or ``pclk`` pin, without the insertion delay of
+the block's tree. A negative difference in slack, or a positive one in a clock-to-output time, means that the view
+is the more pessimistic.
 
 .. list-table::
    :header-rows: 1
@@ -135,11 +137,66 @@ pessimistic.
      - -0.05 ps (hold slack)
 
 The views read at most 0.3 ps better than the block, and up to 11.1 ps worse at the partial-quotient inputs and the
-APB enables. The whole table is runs/08/view_readback.tsv. The negative hold slacks at the inputs count from the
-clock pin, 200 ps (SS) and 120 ps (FF) ahead of the registers' mean clock arrival, and are not faults. ``rst_n``
-and ``presetn`` are timed in the block only by their path to the reset synchronizers (852 and 915 ps of slack at
-SS), and the scan ports are held by case analysis in the functional mode, so neither is compared. The shift mode is
-not read back.
+APB enables. The whole table is runs/08/view_readback.tsv. ``rst_n`` and ``presetn`` are timed in the block only by
+their path to the reset synchronizers (852 and 915 ps of slack at SS), and the scan ports are held by case analysis
+in the functional mode, so neither is compared. The shift mode is not read back.
+
+The full table shows -29.6 ps of setup at ``m_axis_q_tvalid`` and -16.1 ps at ``m_axis_q_tlast`` at SS, and
+negative hold at every input, in the view and the block alike. These are not faults and not what the chip sees. A
+chip that balances its clock to the block's registers, as the Clocks section asks, clocks its own port registers at
+the block registers' mean clock arrival. Every port figure then moves by the mean insertion of the block's tree,
+which outputs gain in setup and lose in hold, and inputs the reverse. From the pin with the read-back's ideal edge,
+that insertion is 175.1 ps (``clk``) and 205.8 ps (``pclk``) at SS, and 109.3 ps and 119.4 ps at FF, as the block
+step of ``make handoff-check`` reports it for run 08. The 200 ps and 120 ps of the Clocks section are sign-off's,
+which counts from the input of the ``BUFx4_ASAP7_75t_L`` driver that it places at the clock pin. That driver also
+delays the data, so those figures must not be added to a clock-pin reading.
+
+Output groups of ``clk`` on the layout of run 08, setup / hold slack of the view. The clock-pin columns are the
+read-back's. For the balanced-tree columns we timed the view again with the port budgets on a virtual clock of the
+same period, whose source latency is the mean insertion above. The block timed the same way differs from the view
+by at most 0.4 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port group
+     - SS, clock pin
+     - SS, balanced tree
+     - FF, clock pin
+     - FF, balanced tree
+   * - ``m_axis_q_tdata``
+     - +40.0 / +263.0 ps
+     - +215.1 / +87.9 ps
+     - +221.1 / +150.2 ps
+     - +330.5 / +40.8 ps
+   * - ``m_axis_q_tlast``
+     - -16.1 / +387.4 ps
+     - +159.0 / +212.3 ps
+     - +193.9 / +208.3 ps
+     - +303.3 / +98.9 ps
+   * - ``m_axis_q_tvalid``
+     - -29.6 / +354.4 ps
+     - +145.5 / +179.3 ps
+     - +176.6 / +198.4 ps
+     - +285.9 / +89.1 ps
+   * - ``s_axis_pq_tready``
+     - +6.6 / +321.2 ps
+     - +181.7 / +146.1 ps
+     - +198.5 / +180.0 ps
+     - +307.8 / +70.6 ps
+   * - ``s_axis_row_tready``
+     - +17.1 / +327.2 ps
+     - +192.2 / +152.1 ps
+     - +203.4 / +184.2 ps
+     - +312.7 / +74.9 ps
+
+Timed the same way, the APB outputs keep more than 5.7 ns of setup and 64 ps of hold, and the inputs keep at least
+30.9 ps of hold at SS (``pstrb``) and 13.4 ps at FF (``s_axis_pq_tdata``). Sign-off counts the budgets from one
+register near the mean, with its late clock arrival for setup and its early one for hold. It therefore reads 14.5 ps
+(SS) and 8.3 ps (FF) more than the balanced tree on every output figure of ``clk``, and as much less at the inputs,
+with 14.1 ps and 7.9 ps on ``pclk``. We timed the block of run 08 with the functional constraints as sign-off reads
+them, driver included, and it gives 5.9 ps of hold at ``s_axis_pq_tdata`` and 7.1 ps at ``pstrb`` at FF, against
+5.3 ps and 6.8 ps in sign-off run 08.
 
 Clocks
 ------
