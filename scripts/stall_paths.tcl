@@ -10,6 +10,17 @@ read_final_def
 check_linked
 read_parasitics
 
+# The timer passes no rising edge through a kit clock gate whose test enable is held at 1, although the cell
+# then passes every edge, so the flops behind a gate would have no clock in shift mode. scan_en is therefore
+# left free there, as in the clock report.
+proc read_constraints {} {
+  global sdc mode
+  read_mode $sdc
+  if {$mode eq "shift"} {
+    unset_case_analysis [get_ports scan_en]
+  }
+}
+
 # PATH GROUPS
 # The freeze starts at the registered TREADY and TVALID copies of the stall control, and the raw
 # TREADY at its port. Each group is timed to every endpoint that it reaches.
@@ -77,6 +88,46 @@ proc path_ends {group check} {
   return $ends
 }
 
+# SCAN LINKS
+# The scan inputs that each freeze start point reaches through the chain, past the hold buffers of the link,
+# are read from the database. A search drops an endpoint that has no clock, so only this list shows it.
+proc scan_links {} {
+  set links {}
+  foreach start [path_starts freeze] {
+    set nets {}
+    foreach iterm [[sta::sta_to_db_inst $start] getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend nets [$iterm getNet]
+      }
+    }
+    while {[llength $nets]} {
+      set net [lindex $nets 0]
+      set nets [lrange $nets 1 end]
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        set cell [sta::find_liberty_cell [[$inst getMaster] getName]]
+        if {[$cell is_buffer] || [$cell is_inverter]} {
+          foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+              lappend nets [$output getNet]
+            }
+          }
+        } elseif {[[$iterm getMTerm] getName] eq "SI"} {
+          lappend links "[get_full_name $start] -> [get_full_name [sta::find_pin [$inst getName]/SI]]"
+        }
+      }
+    }
+  }
+  return $links
+}
+set links [scan_links]
+if {$mode eq "shift" && [llength $links] == 0} {
+  check_fail "no freeze start point drives a scan input"
+}
+
 # WITHOUT EXCEPTIONS
 # The constraints are read once with their exception commands turned into no-ops, and every path of
 # the two groups is recorded. They are then read in full. An exception that covers one of these paths
@@ -86,7 +137,7 @@ foreach command $exception_commands {
   rename $command ::kept_$command
   proc $command {args} {}
 }
-read_mode $sdc
+read_constraints
 set plain [dict create]
 foreach group {freeze tready} {
   foreach check {setup hold} {
@@ -100,9 +151,10 @@ foreach command $exception_commands {
 
 # WITH EXCEPTIONS
 # A path that has no timing check with or without exceptions is not covered by one. In functional mode
-# that is a fault, except at a scan input, whose check the mode's case analysis (scan_en at 0) turns off.
-# In shift mode scan_en is held at 1, which turns off the data checks of the scan flops in the same way.
-read_mode $sdc
+# that is a fault, except at a scan input, which scan_en at 0 leaves unused. The kit's scan flop keeps a
+# check on both data inputs whatever scan_en is, so both are timed in both modes. In shift mode every scan
+# link must be timed.
+read_constraints
 set figures {}
 set faults {}
 set table {}
@@ -136,6 +188,15 @@ foreach group {freeze tready} {
       if {[dict get $path unconstrained] || [dict get $path path_delay]
           || abs([dict get $path required] - [dict get $plain_path required]) > 1e-13} {
         lappend faults "$group $check $pair is changed by an exception"
+      }
+    }
+
+    # Scan links
+    if {$group eq "freeze" && $mode eq "shift"} {
+      foreach link $links {
+        if {![dict exists $ends $link] || [dict get $ends $link unconstrained]} {
+          lappend faults "$group $check scan link $link is not timed"
+        }
       }
     }
 
@@ -174,6 +235,9 @@ foreach group {freeze tready} {
       if {$worst_all eq "" || [dict get $path slack] < [dict get $worst_all slack]} {
         set worst_all $path
       }
+    }
+    if {$group eq "freeze"} {
+      lappend figures ${label}_scan_links [llength $links]
     }
     lappend figures ${label}_start_points [llength [path_starts $group]] \
       ${label}_endpoints [dict size $endpoints] ${label}_untimed_endpoints [dict size $untimed]

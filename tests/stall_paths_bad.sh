@@ -17,4 +17,16 @@ CHECK_DIR=$bad_dir CHECK_CORNER=FF CHECK_SDC=$bad_dir/bad.sdc \
   ${OPENROAD:-openroad} -no_init -exit scripts/stall_paths.tcl > "$bad_dir/check.log" 2>&1
 status=$?
 grep -E '^(fault|CHECK)' "$bad_dir/check.log"
-[ $status -ne 0 ] && grep -q '^CHECK FAIL stall_paths: [0-9]* stall paths are covered' "$bad_dir/check.log"
+[ $status -ne 0 ] && grep -q '^CHECK FAIL stall_paths: [0-9]* stall paths are covered' "$bad_dir/check.log" || exit 1
+
+# SCAN LINKS
+# A copy of the shift constraints holds the test enable of the clock gates at 1, which stops the rising
+# clock edge at them, so the scan links into the gated flops have no clock.
+cp "$SHIFT_SDC" "$bad_dir/bad_shift.sdc"
+echo 'set_case_analysis 1 [get_pins *.u_icg/SE]' >> "$bad_dir/bad_shift.sdc"
+
+CHECK_DIR=$bad_dir CHECK_MODE=shift CHECK_CORNER=FF CHECK_SDC=$bad_dir/bad_shift.sdc \
+  ${OPENROAD:-openroad} -no_init -exit scripts/stall_paths.tcl > "$bad_dir/check_shift.log" 2>&1
+status=$?
+grep -E '^(fault|CHECK)' "$bad_dir/check_shift.log"
+[ $status -ne 0 ] && grep -q '^fault: freeze hold scan link .* is not timed' "$bad_dir/check_shift.log"
