@@ -39,6 +39,7 @@ include flow/flow.mk
 include flow/backend.mk
 include scripts/checks.mk
 include flow/handoff.mk
+include flow/patch.mk
 
 # The placed database is the last one of the flow that CI builds. The floorplan check reads these three from
 # the environment.
@@ -107,8 +108,13 @@ early: place
 early-synth: $(SYNTH_NETLIST)
 	signoff run $(CONFIG) --early $(SYNTH_NETLIST) -j $(THREADS) --out $(BUILD)/signoff/early_synth
 
-# The sign-off command first, then the project's own checks, whatever the command gave.
-signoff: final
+# The sign-off command first, then the project's own checks, whatever the command gave. make signoff judges
+# release 1.1, the ECO layout of flow/patch.mk, and make signoff-base the layout of release 1.0 that it patches.
+signoff: eco-final
+	status=0; signoff run $(ECO_CONFIG) -j $(THREADS) || status=1; $(MAKE) --no-print-directory eco-checks || status=1; \
+	[ $$status -eq 0 ]
+
+signoff-base: final
 	status=0; signoff run $(CONFIG) -j $(THREADS) || status=1; $(MAKE) --no-print-directory checks || status=1; \
 	[ $$status -eq 0 ]
 
@@ -140,4 +146,4 @@ ci:
 help:
 	@echo "make bench | synth | eq | early | early-synth | ci | signoff, and the flow's floorplan | place | cts | route | final"
 
-.PHONY: help bench bench-verilator bench-sim synth eq early early-synth signoff ci FORCE
+.PHONY: help bench bench-verilator bench-sim synth eq early early-synth signoff signoff-base ci FORCE
