@@ -20,7 +20,7 @@ CHECK_CORNERS := SS TT FF
 STALL_CORNERS := SS FF
 CELL_MODELS := $(CHECKS_DIR)/cells/asap7_cells.v
 CHECK_TARGETS := check-four-state check-scan-shift check-slvt-share check-utilization check-clock-report \
-  check-idle-ratio check-stall-paths check-stall-runs
+  check-idle-ratio check-stall-paths check-stall-runs check-equivalence
 
 CHECKS_ENV = FLOW_HOME=$(FLOW_HOME) PLATFORM_DIR=$(PLATFORM_DIR) CHECK_THREADS=$(CHECK_THREADS) \
   CHECK_DEF=$(FINAL_DEF) CHECK_SPEF=$(CHECK_SPEF) SIM4=$(SIM4) OPENROAD=$(OPENROAD) CELL_MODELS=$(CELL_MODELS)
@@ -53,6 +53,15 @@ $(CHECK_SPEF): $(FINAL_DEF) scripts/extract.tcl scripts/read_layout.tcl
 	@mkdir -p $(@D)
 	$(CHECKS_ENV) CHECK_DIR=$(CHECKS_DIR) $(OPENROAD) -no_init -exit scripts/extract.tcl > $(CHECKS_DIR)/extract.log 2>&1 \
 	  || { tail -20 $(CHECKS_DIR)/extract.log; exit 1; }
+
+# EQUIVALENCE OF THE FINAL NETLIST
+# Sign-off's RTL comparison leaves the constant bits of sum_rows to its random runs, so the equivalence checker
+# proves the final netlist against the RTL at every output and macro pin, as it does the placed one in CI.
+.PHONY: check-equivalence
+
+check-equivalence:
+	@$(MAKE) --no-print-directory -f $(CHECKS_MAKEFILE) eq EQ_DATABASE=$(LAYOUT_DIR)/6_eco.odb EQ_DIR=$(CHECKS_DIR)/eq_final \
+	  STAMPS=$(CHECKS_DIR)/stamps
 
 # FOUR-STATE SIMULATION
 check-four-state: check-four-state-rtl check-four-state-netlist
