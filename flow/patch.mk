@@ -12,14 +12,21 @@ ECO_LAYOUT := $(ECO_DIR)/layout
 ECO_SYNTH_NETLIST := $(ECO_DIR)/synth/$(TOP).v
 ECO_CHECKS_DIR := $(ECO_DIR)/checks
 ECO_SIGNOFF_DIR := build/signoff/hornsea_dqc_eco
+# The final stage of the ECO's build reads the patched database, so that no stage before it is ever built there.
+ECO_FINAL_INPUTS = $(ECO_LAYOUT)/7_patch.odb flow/final.tcl $(EXTRACTION_RULES) $(BACKEND_SETUP)
 ECO_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO_DIR) DESIGN=$(ECO_DESIGN) CONFIG=$(ECO_CONFIG) \
-  CHECKS_DIR=$(ECO_CHECKS_DIR) SIGNOFF_DIR=$(ECO_SIGNOFF_DIR) POWER_CONFIG=$(ECO_CONFIG)
+  CHECKS_DIR=$(ECO_CHECKS_DIR) SIGNOFF_DIR=$(ECO_SIGNOFF_DIR) POWER_CONFIG=$(ECO_CONFIG) \
+  FINAL_INPUTS="$(ECO_FINAL_INPUTS)"
 
 # The final DEF of release 1.0 (run 08).
 BASE_LAYOUT := build/layout
 BASE_DEF_SHA256 := 4cd6181c8facdb73009f0a884127f308e6bbf3157b9e5394ed4a8395fe1ae974
 
 .PHONY: base eco-src eco-synth eco-patch eco-final eco-checks eco-handoff eco-handoff-check
+
+# The ECO's own build only reads the base, the patched sources and the patch stage's database, and never builds
+# them: their rules stand only in the project's main build.
+ifneq ($(BUILD),$(ECO_DIR))
 
 # BASE
 base:
@@ -71,14 +78,16 @@ eco-patch: $(ECO_LAYOUT)/7_patch.odb
 
 # FINAL STAGES, CHECKS AND HAND-OFF OF THE ECO LAYOUT
 eco-final: eco-patch
-	@$(ECO_MAKE) final -o $(ECO_LAYOUT)/6_eco.odb
+	@$(ECO_MAKE) final
 
 eco-checks: eco-final
-	@$(ECO_MAKE) checks -o $(ECO_LAYOUT)/6_eco.odb
+	@$(ECO_MAKE) checks
 
 eco-handoff: eco-final
-	@$(ECO_MAKE) handoff -o $(ECO_LAYOUT)/6_eco.odb HANDOFF_DIR=$(ECO_DIR)/handoff $(if $(RUN),RUN=$(RUN))
+	@$(ECO_MAKE) handoff HANDOFF_DIR=$(ECO_DIR)/handoff $(if $(RUN),RUN=$(RUN))
 
 eco-handoff-check:
-	@$(ECO_MAKE) handoff-check -o $(ECO_LAYOUT)/6_eco.odb HANDOFF_DIR=$(ECO_DIR)/handoff \
+	@$(ECO_MAKE) handoff-check HANDOFF_DIR=$(ECO_DIR)/handoff \
 	  HANDOFF_CHECK_DIR=$(ECO_CHECKS_DIR)/handoff
+
+endif

@@ -283,7 +283,7 @@ puts $report "# into a link are not listed here."
 puts $report "# chain INDEX CLOCK SCAN_IN SCAN_OUT LENGTH, then the flops from scan_in to scan_out"
 dict for {index chain} $chains {
   set flops [dict get $chain flops]
-  puts $report [lreplace [dict get $chain header] end end [llength $flops]]
+  puts $report [regsub {\d+$} [dict get $chain header] [llength $flops]]
   puts $report [join $flops "\n"]
 }
 close $report
