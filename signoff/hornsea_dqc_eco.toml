@@ -44,3 +44,44 @@ except = [
   "_094118_", "_094119_", "_094257_", "_094421_", "_094422_", "_094423_", "_105279_", "rebuffer303",
 ]
 reason = "the patch adds 24 registers to the clock tree, and removes 176 base gates that only the replaced cones of the response registers used"
+
+# FAULTS OF THE NEW LOGIC
+# Each patch plants one fault of the stall count, the 0x040 decode or the ID in the patched sources. A count that
+# wraps or runs outside a pass can't be seen at the ports within a bench run, so the unit benches catch those two.
+[[fault]]
+patch = "eco/faults/stall_count_kept_by_start.patch"
+fails = "bench"
+
+[[fault]]
+patch = "eco/faults/stall_count_cleared_at_done.patch"
+fails = "bench"
+
+[[fault]]
+patch = "eco/faults/stall_count_ignores_freeze.patch"
+fails = "bench"
+
+[[fault]]
+patch = "eco/faults/stall_count_kept_by_reset.patch"
+fails = "bench"
+
+[[fault]]
+patch = "eco/faults/stall_cycles_writable.patch"
+fails = "bench"
+
+[[fault]]
+patch = "eco/faults/stall_decode_wide.patch"
+fails = "bench"
+
+[[fault]]
+patch = "eco/faults/id_revision_01.patch"
+fails = "bench"
+
+[[fault]]
+patch = "eco/faults/stall_count_wraps.patch"
+command = "make unit-benches UNIT_ROOT=build/eco/src"
+says = "FAIL pass_sequencer_tb"
+
+[[fault]]
+patch = "eco/faults/stall_count_outside_pass.patch"
+command = "make unit-benches UNIT_ROOT=build/eco/src"
+says = "FAIL pass_sequencer_tb"
