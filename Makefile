@@ -96,6 +96,26 @@ bench-verilator: $(VERILATOR_DIR)/passed
 
 bench: bench-verilator bench-sim
 
+# UNIT BENCHES
+# The register path's two unit benches, built from the sources under UNIT_ROOT: make eco-src leaves those of
+# release 1.1 in build/eco/src. Each passes on its own pass line, with no error.
+UNIT_ROOT ?= .
+UNIT_DIR := $(BUILD)/units
+UNIT_BENCHES := pass_sequencer_tb=tests/unit/pass_sequencer_tb.f apb_regfile_tb=tests/unit/apb_regfile.f
+
+unit-benches:
+	@failed=0; \
+	for bench in $(UNIT_BENCHES); do \
+	  top=$${bench%%=*}; list=$${bench#*=}; dir=$(abspath $(UNIT_DIR))/$$top; rm -rf $$dir; mkdir -p $$dir; \
+	  if (cd $(UNIT_ROOT) && verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j $(THREADS) \
+	        --top-module $$top -Mdir $$dir/obj -f $$list) > $$dir/build.log 2>&1 \
+	     && $$dir/obj/V$$top > $$dir/run.log 2>&1 && ! grep -Eq '%Error|BENCH FAIL|: 0 passed' $$dir/run.log \
+	     && grep -Eq '^BENCH PASS$$|: 1 passed, 0 failed$$' $$dir/run.log; then echo "PASS $$top"; \
+	  else echo "FAIL $$top ($$dir)"; failed=$$((failed + 1)); fi; \
+	done; \
+	echo "unit-benches: $$failed of $(words $(UNIT_BENCHES)) failed"; \
+	[ $$failed -eq 0 ]
+
 # SYNTHESIS AND EQUIVALENCE
 synth: $(SYNTH_NETLIST)
 
@@ -119,7 +139,9 @@ signoff-base: final
 	[ $$status -eq 0 ]
 
 # CI
-# Each step runs whatever the one before left, and the last line counts them.
+# Each step runs whatever the one before left, and the last line counts them. The bench, coverage and mutants are
+# those of release 1.1, on the patched sources; the flow through placement and its proofs are those of the base,
+# whose sources are unchanged.
 CI_DIR := $(BUILD)/ci
 SIGNOFF_FUNCTION := $(BUILD)/signoff/ci_function
 
@@ -130,11 +152,13 @@ ci:
 	  if "$$@" > $(CI_DIR)/$$name.log 2>&1; then passed=$$((passed + 1)); echo "PASS $$name"; \
 	  else failed=$$((failed + 1)); echo "FAIL $$name"; tail -n 30 $(CI_DIR)/$$name.log; fi; \
 	}; \
-	step function signoff run $(CONFIG) --only lock,design,bench -j $(THREADS) --out $(SIGNOFF_FUNCTION); \
+	step eco_src $(MAKE) --no-print-directory eco-src; \
+	step function signoff run $(ECO_CONFIG) --only lock,design,bench -j $(THREADS) --out $(SIGNOFF_FUNCTION); \
 	if python3 -c 'import json, sys; sys.exit(json.load(open(sys.argv[1]))["checks"]["bench"]["status"] != "pass")' \
 	    $(SIGNOFF_FUNCTION)/report.json 2> /dev/null; then \
-	  step mutants signoff run $(CONFIG) --only mutants,coverage -j $(THREADS) --out $(BUILD)/signoff/ci_mutants; \
+	  step mutants signoff run $(ECO_CONFIG) --only mutants,coverage -j $(THREADS) --out $(BUILD)/signoff/ci_mutants; \
 	else echo "== mutants: not run, since the bench does not pass yet"; fi; \
+	step eco_synth $(MAKE) --no-print-directory eco-synth; \
 	step synth $(MAKE) --no-print-directory synth; \
 	step place $(MAKE) --no-print-directory place; \
 	step eq $(MAKE) --no-print-directory eq; \
@@ -144,6 +168,7 @@ ci:
 	[ $$failed -eq 0 ]
 
 help:
-	@echo "make bench | synth | eq | early | early-synth | ci | signoff, and the flow's floorplan | place | cts | route | final"
+	@echo "make bench | synth | eq | early | early-synth | ci | signoff | signoff-base, the flow's floorplan | place | cts |"
+	@echo "route | final, and the ECO's base | eco-src | eco-synth | eco-patch | eco-final | eco-checks | eco-handoff"
 
-.PHONY: help bench bench-verilator bench-sim synth eq early early-synth signoff signoff-base ci FORCE
+.PHONY: help bench bench-verilator bench-sim unit-benches synth eq early early-synth signoff signoff-base ci FORCE
