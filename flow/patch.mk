@@ -22,7 +22,7 @@ ECO_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO_DIR) DESIGN=$(ECO_DESIGN) CO
 BASE_LAYOUT := build/layout
 BASE_DEF_SHA256 := 4cd6181c8facdb73009f0a884127f308e6bbf3157b9e5394ed4a8395fe1ae974
 
-.PHONY: base eco-src eco-synth eco-patch eco-final eco-checks eco-handoff eco-handoff-check
+.PHONY: base eco-src eco-synth eco-patch eco-final eco-picture eco-checks eco-handoff eco-handoff-check
 
 # The ECO's own build only reads the base, the patched sources and the patch stage's database, and never builds
 # them: their rules stand only in the project's main build.
@@ -79,6 +79,12 @@ eco-patch: $(ECO_LAYOUT)/7_patch.odb
 # FINAL STAGES, CHECKS AND HAND-OFF OF THE ECO LAYOUT
 eco-final: eco-patch
 	@$(ECO_MAKE) final
+
+# The patch's cells over the layout, for the run records.
+eco-picture: eco-final
+	@QT_QPA_PLATFORM=offscreen FLOW_HOME=$(FLOW_HOME) LAYOUT_DEF=$(ECO_LAYOUT)/final.def LAYOUT_PNG=$(ECO_LAYOUT)/final_patch.png \
+	  $(OPENROAD) -no_init -exit flow/picture_patch.tcl > $(ECO_LAYOUT)/final_patch.log 2>&1 \
+	  || { tail -20 $(ECO_LAYOUT)/final_patch.log; exit 1; }
 
 eco-checks: eco-final
 	@$(ECO_MAKE) checks

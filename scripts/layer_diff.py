@@ -2,15 +2,15 @@
 """Compares the routed shapes of two DEFs of one block, layer by layer.
 
 Each wire segment, patch and via of a net counts as one shape of its layer (a via counts on its cut layer, named
-after the via). Special nets are compared the same way, and the placed instances by name, master, place and
-orientation. Prints one line per layer, and exits 1 when a DEF has no NETS section.
+after the via). Special nets are compared the same way on rows of their own, and the placed instances by name,
+master, place and orientation. Prints one line per layer, and exits 1 when a DEF has no NETS section.
 """
 
 import collections
 import re
 import sys
 
-VIA_LAYER = re.compile(r"VIA(\d)(\d)|V(\d)_")
+VIA_LAYER = re.compile(r"(?i)via(\d)_?(\d)")
 
 
 def shapes(path):
@@ -35,11 +35,12 @@ def shapes(path):
                     ("RECT", "MASK", "STYLE", "TAPER", "TAPERRULE", "SHAPE", "VIRTUAL")
                     and not word.startswith(("STRIPE", "RING", "FOLLOWPIN", "IOWIRE", "COREWIRE", "BLOCKWIRE"))]
             geometry = [word for word in words[1:] if word not in vias]
-            per_layer[layer].add((section, net, " ".join(geometry)))
+            kind = " (special)" if section == "SPECIALNETS" else ""
+            per_layer[layer + kind].add((net, " ".join(geometry)))
             for via in vias:
                 match = VIA_LAYER.search(via)
-                cut = f"V{match.group(1)}" if match and match.group(1) else (f"V{match.group(3)}" if match else via)
-                per_layer[cut].add((section, net, " ".join(geometry[:4]), via))
+                cut = f"V{match.group(1)}" if match else via
+                per_layer[cut + kind].add((net, " ".join(geometry), via))
 
     with open(path) as handle:
         for line in handle:
@@ -83,7 +84,7 @@ def main():
     for layer in sorted(set(base) | set(patched)):
         removed = base[layer] - patched[layer]
         added = patched[layer] - base[layer]
-        nets = {item[1] for item in removed | added}
+        nets = {item[0] for item in removed | added}
         state = "changed" if removed or added else "unchanged"
         print(f"{layer:8} {len(base[layer]):9} {len(patched[layer]):9} {len(removed):8} {len(added):8} {len(nets):6}"
               f"  {state}")
