@@ -15,6 +15,8 @@ gds = "$layout/final.gds"
 [frozen]
 start = "$base/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+# The router changes signal wiring on M1 to M7 alone, so the top two layers and their vias are held as well.
+layers = ["M8", "M9", "V7", "V8"]
 # The new stall count registers are sinks that the clock tree gains. The cells after them are the base gates that
 # only the old cones of the response registers used, which the patch stage removes (base_cells_removed in
 # build/eco/layout/patch.json, which flow/patch_cones.py writes).
