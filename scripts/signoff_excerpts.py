@@ -201,11 +201,12 @@ def read_clock_report(directory, mode, corner, report):
         def_path = os.path.join(REPOSITORY, def_path)
     if not os.path.isfile(def_path):
         raise ExcerptError(f"{def_path}, read by {log}, is missing")
-    judged = [value for key, value in report.get("inputs", {}).items() if key.endswith(".def")]
-    if len(judged) != 1:
-        raise ExcerptError(f"report.json names {len(judged)} DEF files among its inputs, not one")
-    signed = judged[0]
-    if file_digest(def_path) != signed:
+    # An ECO's run also reads the DEF that its frozen check starts from, so the DEF is found by its path.
+    judged = {os.path.normpath(key): value for key, value in report.get("inputs", {}).items() if key.endswith(".def")}
+    relative = os.path.normpath(os.path.relpath(def_path, REPOSITORY))
+    if relative not in judged:
+        raise ExcerptError(f"{def_path}, read by {log}, is not among the DEF files that sign-off read")
+    if file_digest(def_path) != judged[relative]:
         raise ExcerptError(f"{def_path}, read by {log}, is not the DEF that sign-off judged")
 
     figures = {}
