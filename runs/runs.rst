@@ -103,6 +103,15 @@ Runs
      - 0
      - 0
      - 9,675
+   * - 10 (10_eco_release_1_1.rst)
+     - c77d6a3
+     - release 1.1 ECO on the layout of run 08, whole sign-off, SIGNOFF PASS
+     - +37.9 ps
+     - 0
+     - +5.8 ps
+     - 0
+     - 0
+     - 9,695
 
 WNS is setup at SS and hold at FF, from sign-off's own extraction where the run reached it. Cell area is
 sign-off's, without fill, decap and taps.

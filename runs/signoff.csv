@@ -17,3 +17,21 @@ hornsea_dqc,setup_slack_ns,0.037911
 hornsea_dqc,synth_cells,57660
 hornsea_dqc,timed_endpoints,40722
 hornsea_dqc,wire_length_um,427470
+hornsea_dqc_eco,bench_cycles_per_row,12
+hornsea_dqc_eco,bench_idle_end_ns,6753.8
+hornsea_dqc_eco,bench_idle_start_ns,2981.8
+hornsea_dqc_eco,bench_load_end_ns,20417.4
+hornsea_dqc_eco,bench_load_start_ns,11726.7
+hornsea_dqc_eco,cell_area_um2,9694.93
+hornsea_dqc_eco,core_area_um2,28612.5
+hornsea_dqc_eco,die_area_um2,29393.4
+hornsea_dqc_eco,excepted_endpoints,2848
+hornsea_dqc_eco,exceptions,17
+hornsea_dqc_eco,hold_slack_ns,0.00579
+hornsea_dqc_eco,max_delays_ns,10.943
+hornsea_dqc_eco,period_ns,0.943
+hornsea_dqc_eco,power_mw,72.7423
+hornsea_dqc_eco,setup_slack_ns,0.03789
+hornsea_dqc_eco,synth_cells,58046
+hornsea_dqc_eco,timed_endpoints,40818
+hornsea_dqc_eco,wire_length_um,429739
