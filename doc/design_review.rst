@@ -103,3 +103,75 @@ showed, the fix that the plan took, and the test or run that covers it. Test nam
      - high
      - Rows 0 and 1 of a batch wait until the inverse unit has taken the previous batch's pair.
      - ``pq_starve``, ``backpressure``
+
+Release 1.0 and the release 1.1 change
+--------------------------------------
+
+The handed-off layout of release 1.0 and the plan of the release 1.1 ECO were worked through the same way. Rows
+E1 to E4 are findings on release 1.0 and its records, and E5 to E7 on the change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The stall check counts 8 scan-input endpoints of the freeze in the functional mode and 3 in the shift
+       mode. With ``scan_en`` held at 1, the timer passes no rising edge through a kit clock gate, so the flops
+       behind the gates have no clock in shift mode, and five live scan links from the freeze registers were
+       never timed there (the worst of them is +10.2 ps of hold at FF, against the +14.7 ps reported).
+     - medium
+     - The check leaves ``scan_en`` free in shift mode, as the clock report does, reads each scan link of the
+       freeze registers from the database, and fails on a link that the search drops. The flow's own shift
+       scenes keep the blind spot, and sign-off, which times the gated flops, judges shift mode.
+     - ``make check-stall-paths``, tests/stall_paths_bad.sh (a shift constraint set that hides the links)
+   * - E2
+     - The read-back table shows -29.6 ps of setup at ``m_axis_q_tvalid`` and -16.1 ps at ``m_axis_q_tlast``
+       at SS with no word on why, and an integrator stops there.
+     - low
+     - The integration notes say that both columns count the budgets from the clock pin without the tree's
+       insertion, and give the slacks with the chip's tree balanced (all positive).
+     - doc/integration.rst, section Hand-off views; ``make handoff-check``
+   * - E3
+     - Sign-off's RTL comparison proves 29,912 of 29,927 points of the final netlist and rests 15 bits of
+       ``u_inverter.u_combine.sum_rows`` on random cycles, and no document says so. They are bits whose next
+       state is the constant 0, in an array that the comparison reads as a memory, so they find no partner.
+     - medium
+     - Written down in the README and the release notes. The equivalence checker now proves the final netlist
+       against the RTL at every output and macro pin as an own check, and sign-off's netlist comparison proves
+       those registers against the synthesized netlist. The frozen RTL is not changed for it.
+     - ``make check-equivalence``, tests/equivalence_bad.sh (the base's netlist against the release 1.1 RTL)
+   * - E4
+     - Release 1.0 is named by a tag that exists only where it was made, so the landed history has no v1.0.
+     - low
+     - Each release is named by its commit, with a table of releases in the README and the release notes.
+     - README, doc/release_notes.rst
+   * - E5
+     - A read of STALL_CYCLES while BUSY returns bits of two counts if the count crosses to ``pclk`` bit by
+       bit while it changes.
+     - medium
+     - The count is read like every other register: the core loads it into the response register in one
+       ``clk`` cycle while the request is held, and the bridge samples that register only after the
+       acknowledge.
+     - ``backpressure`` (reads while BUSY, each between the bench's counts at the request and the response)
+   * - E6
+     - The count taps the freeze. A fifth copy of the freeze registers would load the raw ``m_axis_q_tready``
+       port, whose 470 ps budget closes in one cycle, and a new branch at the root of a copy would slow that
+       copy's whole tree.
+     - medium
+     - The count uses the quotient stage's copy (``freeze[3]``) as it is. The patch joins that copy's freeze
+       net with one gate input, and the stall check times the new branch with the rest of the tree.
+     - ``make check-stall-paths`` on the ECO layout, sign-off's slack check
+   * - E7
+     - The patch finds base nets by simulation. A net of the new netlist that equals a base net on the random
+       values but not on a rare address (a register limb read at 0x024) makes the patch wrong: the first patch
+       had 22 response bits that differed for the Z and S limbs.
+     - high
+     - Values held at every word address of the register map in the search, a second comparison of the whole
+       patched netlist against the new one on other values before placement, and sign-off's equivalence
+       proof of the final layout.
+     - tests/patch_check_bad.sh, sign-off ``equiv`` and ``rtl``, ``make check-equivalence``

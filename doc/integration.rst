@@ -2,10 +2,27 @@ Integration notes
 =================
 
 Hornsea-DQC is handed to chip integration as a flat ASAP7 hard macro with its own clock trees and power grid.
-These notes give what the chip must provide and what it gets. Port behaviour is in doc/interface.rst. Every
-figure below is from the layout of release 1.0 (run 08 in runs/, layout of commit a84fb09, signed off), unless
-the text names another run. SRAM timing and power rest on the kit's typical-only SRAM models, so every figure
-that depends on them is an estimate.
+These notes give what the chip must provide and what it gets. Port behaviour is in doc/interface.rst. Figures
+are from the layout of release 1.0 (run 08 in runs/, layout of commit a84fb09, signed off) unless the text names
+another run; release 1.1 (run 10) changes only those that its section below gives. SRAM timing and power rest on
+the kit's typical-only SRAM models, so every figure that depends on them is an estimate.
+
+Release 1.1
+-----------
+
+Release 1.1 is an ECO of the release 1.0 layout, so a chip that integrated release 1.0 keeps its floorplan, its
+pin connections, its power feed and the abstract LEF, which is byte for byte the same. It takes the new GDS,
+netlist, SPEF, constraints and timing views.
+
+- Software: STALL_CYCLES at 0x040 (read-only, bits 23:0) counts the frozen cycles of each pass, and ID reads
+  0x44514302. Software tells the releases apart by ID bits 7:0 (01 or 02). On release 1.0 an access to 0x040 is
+  refused with ``pslverr``.
+- Test: scan chain 2 has 1,390 flops (1,366 in release 1.0), since the 24 stall count registers joined it. The
+  other chains are unchanged.
+- Timing: the port figures of the views move by at most 0.9 ps, except those of the row stream, which move by up
+  to 7 ps at SS (release notes, Views). Sign-off run 10 passes with setup +37.9 ps at SS and hold +5.8 ps at
+  FF.
+- Power: sign-off reads 72.7 mW on the workload, and the static drop is 2.44% (17.1 mV). The idle ratio is 9.48%.
 
 Hand-off views
 --------------
@@ -260,7 +277,7 @@ Test
    * - 0 to 6
      - ``scan_in[i]``, ``scan_out[i]``
      - ``clk``
-     - 1,366 or 1,367 each
+     - 1,366 or 1,367 each; chain 2 has 1,390 from release 1.1
    * - 7
      - ``scan_in[7]``, ``scan_out[7]``
      - ``pclk``

@@ -606,6 +606,13 @@ estimated wires. In run 08 it lifted eight SRAM inputs. Its inputs are the route
 constraints, the router's settings and the extraction rules, and each is stamped, so that one commit gives one
 layout whatever the build folder holds.
 
+The flow's shift-mode scenes hold ``scan_en`` at 1 by case analysis. The timer then passes no rising edge through
+a kit clock gate, whose test enable is 1, so the flops behind the 136 gates have no clock in the flow's shift
+scenes, and their scan links are neither repaired nor reported there. Sign-off times them, and passes shift mode
+with +5.3 ps of hold at FF in release 1.0 and +5.8 ps in release 1.1, so the gap is one of the flow's
+figures, not of the layout. The stall check and the clock report leave ``scan_en`` free in shift mode for that
+reason (doc/design_review.rst, E1).
+
 RTL freeze
 ----------
 
@@ -639,12 +646,35 @@ sites near their logic while every base cell is locked, and only the nets that t
 again. The sign-off configuration of the ECO holds the result against the base's final DEF with a ``[frozen]``
 table and proves it equal to the patched RTL.
 
+The stage finds the base's counterpart of each net of the new netlist by simulating both netlists on the same
+values of the registers, ports and SRAM outputs: 5,120 random patterns at four densities of ones, and 128 more at
+each word address of the register map and a few misaligned and ALPHA addresses, held in the bridge's address
+registers. A net that a new register reaches is never matched. Before anything is placed, the whole patched
+netlist is compared with the new one on 35,840 other patterns, all 1,024 word addresses included, and the stage
+stops on a difference. The first version of the stage, with random values alone, matched a base net that differed
+only when a Z or S limb was read, and left 22 response bits wrong; sign-off's equivalence check found it. The
+final layout is judged by sign-off's proof, not by the simulation.
+
+On the layout of release 1.0 the stage added 24 registers and 282 gates, removed 176 base gates that only the
+replaced cones used, moved and resized no base cell, and left the router to reroute 899 nets on M1 to M7. The new
+registers went into scan chain 2 after ``u_sequencer.rows_in_count[10]``, four to each of the six nearest leaves
+of the ungated ``clk`` tree, and four to each of six leaves of the scan-enable tree. Two builds, one on a base
+built at eight threads and one on a base rebuilt at four, gave byte-equal patched DEFs. Timing after the patch is
+that of the base at the worst ends (+29.9 ps of setup at SS and +5.9 ps of hold at FF on the stage's own
+extraction), and the new paths have 115 ps of setup and 35 ps of hold. No base cell had to move, so the base
+needed no spare cells for this change. A larger change could: the stage stops when legalizing would move a base
+cell, and the next layout would then need spare cells or free rows near the register file.
+
 Verification
 ------------
 
 The top-level bench (tb/hornsea_dqc_tb.sv) takes its expected values from the reference model
 (model/dqc_model_pkg.sv) and observes only the ports. Its ten runs are listed in design.json; together they take
-about 20 s in the simulator. The unit benches in tests/unit/ check each unit alone with random freezes and their
+about 20 s in the simulator (24 s with the release 1.1 checks). From release 1.1 the bench keeps its own count of
+frozen cycles from the ports and checks STALL_CYCLES at the end of every pass, after DONE and after START, for
+reads while BUSY, at 0 in the runs without backpressure, and after a core reset, and it checks that 0x040 refuses
+every write. The unit bench of the pass sequencer shortens the count to four bits to reach saturation, and
+``make unit-benches`` runs it with the register file's. The unit benches in tests/unit/ check each unit alone with random freezes and their
 own reference arithmetic, for N = 2, 3 and 4 where the unit has the parameter.
 
 Sign-off's mutation check draws 30 mutants over all modules and 20 in control logic. On the frozen RTL the bench
@@ -660,3 +690,10 @@ specification lets a user see:
 - the enable of a parity tag in the operand preparation, which only ever reloads the value that it holds.
 
 No test can tell these apart from the design, and they are listed here rather than answered with a test.
+
+On the sources of release 1.1 the same draw catches 27 of 30 and 18 of 20 (run 10). The fifth control survivor is
+a mutant of the extension inverse's odd-limb select that run 08 set aside by sign-off's rule for reads that no
+output uses; in this run that analysis ended before it decided. No mutant of the draw falls in the new logic, so
+nine fault patches in eco/faults/ plant its likely faults, each of which sign-off's fault check sees fail: seven
+fail the bench and two, a count that wraps and one that counts outside a pass, fail the unit benches, since the
+ports can't show them within a bench run.

@@ -1,10 +1,210 @@
 Release notes
 =============
 
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Release commit
+     - Layout
+     - Sign-off run
+   * - 1.0
+     - cf4a2b6
+     - commit a84fb09
+     - 08, and 09 from a clean clone with ``--release``
+   * - 1.1
+     - the commit that adds this row
+     - ECO on the layout of 1.0, built by commit c77d6a3
+     - 10; a clean clone of the release commit follows as run 11
+
+Each release is named by its commit. Release 1.0 was tagged ``v1.0`` only where it was made, and the landed
+history has no tag.
+
+Release 1.1
+-----------
+
+Release 1.1 is release 1.0 with one functional change, made as an ECO on the routed layout of release 1.0. Its
+pins, outline, abstract and power grid are those of release 1.0, and every cell of release 1.0 stands where it
+stood.
+
+Change
+~~~~~~
+
+- STALL_CYCLES at 0x040, read-only: bits 23:0 count the ``clk`` cycles of the current pass in which the pipeline
+  is frozen by the quotient stream's backpressure, saturating at 2^24 - 1. START and ``rst_n`` clear it, and it
+  holds after DONE until the next START (doc/interface.rst, Register map).
+- ID reads 0x44514302. Bits 7:0 are the revision, and revision 01 (release 1.0) refuses an access to 0x040.
+- No port, other register or stream timing changes.
+
+The change is the patch eco/stall_cycles.patch of the RTL, model, bench and unit benches of release 1.0, which
+make applies to a copy. rtl/ still holds release 1.0.
+
+ECO
+~~~
+
+The patch stage (flow/patch.tcl) reads the final database of release 1.0, which ``make base`` rebuilds and holds
+to run 08's final DEF, and the netlist of the patched RTL from the flow's own synthesis. It copies in the fan-in
+cones of the 24 new registers and of the 25 response registers whose next state changed, down to nets that the
+base already has, places the new cells in free sites with every base cell locked, puts the new registers into
+scan chain 2 and onto the nearest leaves of the clock tree, and routes only the touched nets again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - cells added
+     - 306 (24 registers, 282 gates)
+   * - base cells removed
+     - 176 gates that only the old response cones used
+   * - base cells resized or moved
+     - 0 and 0
+   * - nets rerouted (sign-off's frozen check)
+     - 899
+   * - layers with changed shapes
+     - M1 to M7 and V1 to V6 (signal wiring only)
+   * - layers unchanged
+     - M8, M9, V7, V8, and every power and ground shape on every layer
+   * - chain 2
+     - 1,390 flops (1,366 in release 1.0)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0
+     - Release 1.1
+     - Change
+   * - setup, func, SS (ps)
+     - 37.91
+     - 37.89
+     - -0.02
+   * - hold, func, FF (ps)
+     - 5.29
+     - 5.79
+     - +0.50
+   * - setup, shift, SS (ps)
+     - 5,523
+     - 5,522
+     - -1.14
+   * - hold, shift, FF (ps)
+     - 5.29
+     - 5.79
+     - +0.50
+   * - IR drop, worst rail (%)
+     - 2.44
+     - 2.44
+     - -0.00
+   * - IR drop, worst rail (mV)
+     - 17.10
+     - 17.10
+     - -0.00
+   * - power, workload (mW)
+     - 72.86
+     - 72.74
+     - -0.11
+   * - leakage, TT (mW)
+     - 1.13
+     - 1.13
+     - +0.00
+   * - placed cells
+     - 64,809
+     - 64,939
+     - +130
+   * - cell area (um2)
+     - 9,675
+     - 9,695
+     - +19.62
+   * - utilization (%)
+     - 58.81
+     - 58.88
+     - +0.07
+   * - wire length (um)
+     - 427,470
+     - 429,739
+     - +2,268
+   * - vias
+     - 637,095
+     - 640,494
+     - +3,399
+   * - registers
+     - 9,661
+     - 9,685
+     - +24
+   * - cycles a row
+     - 12
+     - 12
+     - +0
+   * - die area (um2)
+     - 29,393
+     - 29,393
+     - +0
+
+Sign-off run 10 against run 08. Frozen check of run 10: cells_added 306, cells_removed 176, cells_resized 0, cells_moved 0, nets_rerouted 899; verdict PASS
+
+Views
+~~~~~
+
+The hand-off of the ECO layout (``make eco-handoff RUN=10``) has the same files as release 1.0. The abstract LEF
+is byte for byte that of release 1.0: same pins, pin shapes and obstructions. ``make eco-handoff-check`` passes:
+the views read within 0.3 ps of the block on the optimistic side. Against the views of release 1.0, the port
+figures move by at most 0.9 ps, except the row stream's, which move by up to 7 ps at SS because four new registers
+joined the clock leaf of ``u_ingress.row_accepted``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port group and figure
+     - Release 1.0
+     - Release 1.1
+   * - ``s_axis_row_tvalid`` hold, SS
+     - -121.1 ps
+     - -128.0 ps
+   * - ``s_axis_row_tvalid`` setup, SS
+     - +379.1 ps
+     - +384.3 ps
+   * - ``s_axis_row_tready`` hold, SS
+     - +327.2 ps
+     - +332.2 ps
+   * - ``s_axis_row_tvalid`` hold, FF
+     - -88.8 ps
+     - -91.7 ps
+   * - ``s_axis_row_tready`` hold, FF
+     - +184.2 ps
+     - +186.5 ps
+   * - every other port figure
+     - 
+     - within 0.9 ps
+
+These are clock-pin readings (doc/integration.rst, Hand-off views), and the whole comparison is
+runs/10/view_compare.tsv. A chip that integrated release 1.0 keeps its abstract, and takes the new timing views
+and netlist.
+
+Required results
+~~~~~~~~~~~~~~~~
+
+- Stall: the freeze closes at +244.0 ps of setup at SS and +10.2 ps of hold at FF, as in release 1.0, and the raw
+  TREADY at +102.9 ps and +16.4 ps (+103.7 ps and +16.8 ps in release 1.0), in both modes with no exception. The
+  freeze now reaches 513 register inputs, the 24 new ones being the stall count's.
+- Idle power: 9.48% of full load (2.54 mW against 26.84 mW at TT), against 9.33% in release 1.0 and the limit of
+  15%.
+
+Known limits
+~~~~~~~~~~~~
+
+Those of release 1.0 below stand. Also:
+
+- Sign-off's RTL comparison rests 15 of its 29,999 points on random cycles, the constant bits of
+  ``u_inverter.u_combine.sum_rows``, as it did in release 1.0 (15 of 29,927). ``make check-equivalence`` proves
+  the final netlist against the RTL at every output and macro pin.
+- The draw of mutants has none in the new logic, and a fifth survivor whose set-aside analysis did not finish.
+  The nine fault patches in eco/faults/ cover the new logic.
+- The new registers add up to 7 ps of clock latency at the SS corner on the row stream's port registers.
+
 Release 1.0
 -----------
 
-Release 1.0 (tag ``v1.0``) is the first hand-off of Hornsea-DQC, the DEEP quotient batch combiner, as a flat
+Release 1.0 (commit cf4a2b6) is the first hand-off of Hornsea-DQC, the DEEP quotient batch combiner, as a flat
 ASAP7 hard macro of 121.23 x 242.46 um at 1.06 GHz. Its layout is that of commit a84fb09, which sign-off run 08
 passed with every check and the outline goal. Later commits change none of the layout's inputs.
 
@@ -44,3 +244,7 @@ Known limits
   reads +5.3 ps.
 - Four mutants survive that no test can tell from the design (doc/plan.rst, section Verification).
 - No ATPG was run, so the scan chains' fault coverage is not known.
+- Sign-off's RTL comparison proved 29,912 of the 29,927 compare points of the final netlist and rested 15 bits of
+  ``u_inverter.u_combine.sum_rows`` on 20,000 random cycles (run 08's note). These notes said nothing of it until
+  release 1.1. The bits are constant 0, and the final netlist of release 1.0 proves equal to its RTL with the
+  equivalence checker, a proof made for release 1.1 (doc/design_review.rst, E3).
