@@ -43,7 +43,9 @@ handoff:
 
 # VIEW READ-BACK
 # Each corner's timing view is read in a wrapper and the routed block at the same corner, both with the
-# functional constraints, and their port figures are compared.
+# functional constraints, and their port figures are compared. The view is then timed once more as a chip with
+# a balanced tree sees it, from the block's mean clock insertion at that corner, and those figures are reported
+# in view_balanced.tsv without a comparison.
 READBACK_ENV = FLOW_HOME=$(FLOW_HOME) PLATFORM_DIR=$(PLATFORM_DIR) CHECK_THREADS=$(CHECK_THREADS) FUNC_SDC=$(FUNC_SDC)
 READBACK_SCRIPTS = scripts/view_readback.tcl scripts/read_layout.tcl $(FUNC_SDC)
 
@@ -55,23 +57,32 @@ handoff-current:
 	if [ -n "$$stale" ]; then echo "handoff-check: $(HANDOFF_DIR) differs from $(LAYOUT_DIR) in$$stale: run make handoff"; exit 1; fi
 
 define readback_corner
-$(HANDOFF_CHECK_DIR)/view_$(1).tsv: handoff-current scripts/view_wrapper.py $(READBACK_SCRIPTS)
+# The view step takes the mean insertion that the block step measures at the same corner.
+$(HANDOFF_CHECK_DIR)/view_$(1).tsv: handoff-current $(HANDOFF_CHECK_DIR)/block_$(1).tsv scripts/view_wrapper.py \
+    $(READBACK_SCRIPTS)
 	@mkdir -p $(HANDOFF_CHECK_DIR)
+	@rm -f $(HANDOFF_CHECK_DIR)/view_balanced_$(1).tsv
 	python3 scripts/view_wrapper.py --liberty $(HANDOFF_DIR)/$(TOP)_$(2).lib --cell $(TOP) --module $(TOP)_wrapper \
 	  --output $(HANDOFF_CHECK_DIR)/wrapper_$(1).v
 	$(READBACK_ENV) CHECK_DIR=$(HANDOFF_CHECK_DIR)/view_$(1) READBACK_STEP=view READBACK_CORNER=$(1) \
 	  VIEW_LIB=$(HANDOFF_DIR)/$(TOP)_$(2).lib VIEW_LEF=$(HANDOFF_DIR)/$(TOP).lef VIEW_CELL=$(TOP) \
 	  VIEW_WRAPPER=$(HANDOFF_CHECK_DIR)/wrapper_$(1).v READBACK_OUTPUT=$$@.new \
+	  READBACK_INSERTION=$(HANDOFF_CHECK_DIR)/insertion_$(1).tsv \
+	  READBACK_BALANCED=$(HANDOFF_CHECK_DIR)/view_balanced_$(1).tsv.new \
 	  $(OPENROAD) -no_init -exit scripts/view_readback.tcl > $(HANDOFF_CHECK_DIR)/view_$(1).log 2>&1 \
 	  || { tail -20 $(HANDOFF_CHECK_DIR)/view_$(1).log; exit 1; }
+	@mv $(HANDOFF_CHECK_DIR)/view_balanced_$(1).tsv.new $(HANDOFF_CHECK_DIR)/view_balanced_$(1).tsv
 	@mv $$@.new $$@
 
 $(HANDOFF_CHECK_DIR)/block_$(1).tsv: handoff-current $(READBACK_SCRIPTS)
 	@mkdir -p $(HANDOFF_CHECK_DIR)
+	@rm -f $(HANDOFF_CHECK_DIR)/insertion_$(1).tsv
 	$(READBACK_ENV) CHECK_DIR=$(HANDOFF_CHECK_DIR)/block_$(1) READBACK_STEP=block READBACK_CORNER=$(1) \
 	  CHECK_DEF=$(LAYOUT_DIR)/final.def CHECK_SPEF=$(HANDOFF_DIR)/$(TOP)_$(2).spef READBACK_OUTPUT=$$@.new \
+	  READBACK_INSERTION=$(HANDOFF_CHECK_DIR)/insertion_$(1).tsv.new \
 	  $(OPENROAD) -no_init -exit scripts/view_readback.tcl > $(HANDOFF_CHECK_DIR)/block_$(1).log 2>&1 \
 	  || { tail -20 $(HANDOFF_CHECK_DIR)/block_$(1).log; exit 1; }
+	@mv $(HANDOFF_CHECK_DIR)/insertion_$(1).tsv.new $(HANDOFF_CHECK_DIR)/insertion_$(1).tsv
 	@mv $$@.new $$@
 endef
 
@@ -98,5 +109,9 @@ handoff-check: handoff-current \
 	done; \
 	{ head -1 $(HANDOFF_CHECK_DIR)/compare_SS.tsv; tail -q -n +2 $(HANDOFF_CHECK_DIR)/compare_SS.tsv \
 	  $(HANDOFF_CHECK_DIR)/compare_FF.tsv; } > $(HANDOFF_CHECK_DIR)/view_readback.tsv 2> /dev/null; \
+	{ printf 'corner\t'; head -1 $(HANDOFF_CHECK_DIR)/view_balanced_SS.tsv; for corner in SS FF; do \
+	  tail -n +2 $(HANDOFF_CHECK_DIR)/view_balanced_$$corner.tsv | sed "s/^/$$corner\t/"; \
+	done; } > $(HANDOFF_CHECK_DIR)/view_balanced.tsv; \
+	echo "handoff-check: balanced-tree figures of the views in $(HANDOFF_CHECK_DIR)/view_balanced.tsv"; \
 	echo "handoff-check: $$failed of 3 failed, table in $(HANDOFF_CHECK_DIR)/view_readback.tsv"; \
 	[ $$failed -eq 0 ]

@@ -72,13 +72,17 @@ proc write_port_figures {file} {
 # The views were written from the functional constraints without set_driving_cell, so both sides read that
 # copy. It is read before the clocks are propagated, so that the port budgets count from the clock edge at the
 # clk pin on both sides: a wrapper around the view has no registers for the mean clock arrival.
-proc read_view_constraints {} {
+proc view_constraint_lines {} {
   set source [open [need_file [check_env FUNC_SDC]]]
   set lines [split [read $source] "\n"]
   close $source
+  return [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell\M}]
+}
+
+proc read_view_constraints {} {
   set sdc $::check_dir/func_no_driving_cell.sdc
   set copy [open $sdc w]
-  puts $copy [join [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell\M}] "\n"]
+  puts $copy [join [view_constraint_lines] "\n"]
   close $copy
   set ::clock_tree_built 0
   read_sdc $sdc
@@ -120,12 +124,84 @@ if {$step eq "view"} {
   # The arcs of the view hold the tables' delays without the block's derates, so the constraints' global derate
   # applies to the view cell as it does to the cells of the block, and as a chip's would.
   write_port_figures [check_env READBACK_OUTPUT]
+
+  # BALANCED TREE
+  # A chip that balances its clock to the block's registers clocks its own port registers at their mean arrival.
+  # The view is timed again with every port budget on a virtual clock of the same waveform, whose source latency
+  # is the block step's mean insertion at this corner. These figures are reported and not compared.
+  set insertion_file [need_file [check_env READBACK_INSERTION]]
+  set channel [open $insertion_file]
+  if {[split [gets $channel] "\t"] ne {clock insertion}} {
+    check_fail "$insertion_file does not begin with the header clock, insertion"
+  }
+  set insertion [dict create]
+  while {[gets $channel line] >= 0} {
+    set row [split $line "\t"]
+    if {[llength $row] != 2 || ![string is double -strict [lindex $row 1]]} {
+      check_fail "cannot read the line \"$line\" of $insertion_file"
+    }
+    dict set insertion {*}$row
+  }
+  close $channel
+
+  set clocks [lmap clock [all_clocks] { if {[$clock is_virtual]} { continue } else { get_name $clock } }]
+  if {[lsort $clocks] ne [lsort [dict keys $insertion]]} {
+    check_fail "the view has the clocks [lsort $clocks] but $insertion_file has [lsort [dict keys $insertion]]"
+  }
+  set virtual {}
+  foreach name $clocks {
+    set clock [get_clocks $name]
+    set latency [dict get $insertion $name]
+    if {$latency <= 0} {
+      check_fail "the mean insertion of $name is $latency ps"
+    }
+    set waveform [lmap edge [$clock waveform] { sta::time_sta_ui $edge }]
+    create_clock -name balanced_$name -period [sta::time_sta_ui [$clock period]] -waveform $waveform
+    set_clock_latency -source $latency [get_clocks balanced_$name]
+    lappend virtual balanced_$name
+    puts "balanced_$name: source latency $latency ps"
+  }
+
+  set text [join [view_constraint_lines] "\n"]
+  if {[regsub -all {\[at_mean_arrival\s+(\w+)\]} $text {[list -clock balanced_\1]} text] == 0} {
+    check_fail "[check_env FUNC_SDC] sets no port budget with at_mean_arrival"
+  }
+  set sdc $check_dir/func_balanced.sdc
+  set copy [open $sdc w]
+  puts $copy $text
+  close $copy
+  set ::clock_tree_built 0
+  read_sdc $sdc
+  set_propagated_clock [get_clocks $clocks]
+  puts "read $sdc"
+
+  # The copy is read over the first reading's constraints. A port delay left on a real clock would give back the
+  # clock-pin figure, so every one must name a virtual clock.
+  set written $check_dir/func_balanced_written.sdc
+  write_sdc $written
+  set channel [open $written]
+  set delays 0
+  while {[gets $channel line] >= 0} {
+    if {![regexp {^set_(input|output)_delay\M} $line]} {
+      continue
+    }
+    incr delays
+    if {![regexp {\-clock \[get_clocks \{([^\}]+)\}\]} $line -> name] || $name ni $virtual} {
+      check_fail "a port budget is not on a virtual clock after the balanced reading: $line"
+    }
+  }
+  close $channel
+  if {$delays == 0} {
+    check_fail "no port budget in $written"
+  }
+  write_port_figures [check_env READBACK_BALANCED]
   puts "CHECK PASS view_readback: view figures at $corner"
   exit 0
 }
 
 # BLOCK
 if {$step eq "block"} {
+  set insertion_output [check_env READBACK_INSERTION]
   read_cells
   read_corners [list $corner]
   read_final_def
@@ -134,9 +210,16 @@ if {$step eq "block"} {
   read_view_constraints
 
   # The block's own sign-off counts the port budgets from this arrival, where the figures here count from 0.
+  # The view step takes it as the insertion of a balanced tree.
+  set channel [open $insertion_output w]
+  puts $channel [join {clock insertion} "\t"]
   foreach clock [all_clocks] {
-    puts [format "mean clock arrival %s %.2f ps" [get_name $clock] [mean_clock_arrival [get_name $clock]]]
+    set name [get_name $clock]
+    set arrival [format %.2f [mean_clock_arrival $name]]
+    puts "mean clock arrival $name $arrival ps"
+    puts $channel [join [list $name $arrival] "\t"]
   }
+  close $channel
   write_port_figures [check_env READBACK_OUTPUT]
   puts "CHECK PASS view_readback: block figures at $corner"
   exit 0

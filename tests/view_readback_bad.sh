@@ -34,12 +34,14 @@ PYTHON
 python3 scripts/view_wrapper.py --liberty "$bad_dir/bad.lib" --cell hornsea_dqc --module hornsea_dqc_wrapper \
   --output "$bad_dir/wrapper.v"
 
-CHECK_DIR=$bad_dir/view READBACK_STEP=view READBACK_CORNER=SS VIEW_LIB=$bad_dir/bad.lib \
-  VIEW_LEF=$layout_dir/final.lef VIEW_WRAPPER=$bad_dir/wrapper.v READBACK_OUTPUT=$bad_dir/view.tsv \
-  ${OPENROAD:-openroad} -no_init -exit scripts/view_readback.tcl > "$bad_dir/view.log" 2>&1 || exit 1
 CHECK_DIR=$bad_dir/block READBACK_STEP=block READBACK_CORNER=SS CHECK_DEF=${CHECK_DEF:-$layout_dir/final.def} \
   CHECK_SPEF=${VIEW_SPEF:-$layout_dir/final_SS.spef} READBACK_OUTPUT=$bad_dir/block.tsv \
+  READBACK_INSERTION=$bad_dir/insertion.tsv \
   ${OPENROAD:-openroad} -no_init -exit scripts/view_readback.tcl > "$bad_dir/block.log" 2>&1 || exit 1
+CHECK_DIR=$bad_dir/view READBACK_STEP=view READBACK_CORNER=SS VIEW_LIB=$bad_dir/bad.lib \
+  VIEW_LEF=$layout_dir/final.lef VIEW_WRAPPER=$bad_dir/wrapper.v READBACK_OUTPUT=$bad_dir/view.tsv \
+  READBACK_INSERTION=$bad_dir/insertion.tsv READBACK_BALANCED=$bad_dir/view_balanced.tsv \
+  ${OPENROAD:-openroad} -no_init -exit scripts/view_readback.tcl > "$bad_dir/view.log" 2>&1 || exit 1
 CHECK_DIR=$bad_dir READBACK_STEP=compare READBACK_CORNER=SS READBACK_VIEW=$bad_dir/view.tsv \
   READBACK_BLOCK=$bad_dir/block.tsv READBACK_OUTPUT=$bad_dir/compare.tsv \
   ${OPENROAD:-openroad} -no_init -exit scripts/view_readback.tcl > "$bad_dir/check.log" 2>&1
