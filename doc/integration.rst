@@ -168,10 +168,12 @@ step of ``make handoff-check`` reports it for run 08. The 200 ps and 120 ps of t
 which counts from the input of the ``BUFx4_ASAP7_75t_L`` driver that it places at the clock pin. That driver also
 delays the data, so those figures must not be added to a clock-pin reading.
 
-Output groups of ``clk`` on the layout of run 08, setup / hold slack of the view. The clock-pin columns are the
-read-back's. For the balanced-tree columns we timed the view again with the port budgets on a virtual clock of the
-same period, whose source latency is the mean insertion above. The block timed the same way differs from the view
-by at most 0.4 ps.
+Output groups of ``clk`` on the layout of run 08, setup / hold slack of the view, all from ``make handoff-check``.
+The clock-pin columns are the read-back's. For the balanced-tree columns, the view step times the view once more
+with the port budgets on a virtual clock of the same period, whose source latency is the mean insertion that the
+block step measured at the same corner. These figures are written to view_balanced.tsv beside the read-back table
+and are not compared. A balanced tree moves the view and the block by the same insertion, so the two differ here as
+in the read-back table, by at most 0.4 ps.
 
 .. list-table::
    :header-rows: 1
@@ -214,6 +216,36 @@ register near the mean, with its late clock arrival for setup and its early one 
 with 14.1 ps and 7.9 ps on ``pclk``. We timed the block of run 08 with the functional constraints as sign-off reads
 them, driver included, and it gives 5.9 ps of hold at ``s_axis_pq_tdata`` and 7.1 ps at ``pstrb`` at FF, against
 5.3 ps and 6.8 ps in sign-off run 08.
+
+For release 1.1 we ran ``make handoff-check`` on the layout of run 10 with the views of ``make eco-handoff RUN=10``.
+Its block step measures a mean insertion of 175.2 ps (``clk``) and 205.8 ps (``pclk``) at SS, and 109.4 ps and
+119.4 ps at FF. The balanced-tree figures of the same output groups are below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port group
+     - SS, balanced tree
+     - FF, balanced tree
+   * - ``m_axis_q_tdata``
+     - +215.2 / +87.8 ps
+     - +330.5 / +40.8 ps
+   * - ``m_axis_q_tlast``
+     - +159.1 / +212.2 ps
+     - +303.3 / +98.9 ps
+   * - ``m_axis_q_tvalid``
+     - +145.3 / +179.2 ps
+     - +285.9 / +89.0 ps
+   * - ``s_axis_pq_tready``
+     - +181.5 / +146.9 ps
+     - +307.8 / +71.0 ps
+   * - ``s_axis_row_tready``
+     - +192.1 / +157.0 ps
+     - +312.7 / +77.1 ps
+
+Every other port group of release 1.1 reads within 1 ps of release 1.0 in the balanced tree, except
+``s_axis_row_tvalid``, which keeps 47.2 ps of hold at SS and 17.7 ps at FF (6.8 ps and 2.9 ps less). The inputs
+keep at least 30.9 ps of hold at SS (``pstrb``) and 13.4 ps at FF (``s_axis_pq_tdata``), as in release 1.0.
 
 Clocks
 ------
