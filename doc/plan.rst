@@ -696,4 +696,5 @@ a mutant of the extension inverse's odd-limb select that run 08 set aside by sig
 output uses; in this run that analysis ended before it decided. No mutant of the draw falls in the new logic, so
 nine fault patches in eco/faults/ plant its likely faults, each of which sign-off's fault check sees fail: seven
 fail the bench and two, a count that wraps and one that counts outside a pass, fail the unit benches, since the
-ports can't show them within a bench run.
+ports can't show them within a bench run. A second draw (``--seed 2``, run 11) has no mutant in the new logic either, and its eight
+survivors in release 1.0's logic (24 of 30 caught, under the bar of 26) still need better tests.

@@ -13,9 +13,9 @@ Release notes
      - commit a84fb09
      - 08, and 09 from a clean clone with ``--release``
    * - 1.1
-     - the commit that adds this row
+     - 8ea6ff6
      - ECO on the layout of 1.0, built by commit c77d6a3
-     - 10; a clean clone of the release commit follows as run 11
+     - 10, and 11 from a clean clone with ``--release``
 
 Each release is named by its commit. Release 1.0 was tagged ``v1.0`` only where it was made, and the landed
 history has no tag.
@@ -200,6 +200,8 @@ Those of release 1.0 below stand. Also:
 - The draw of mutants has none in the new logic, and a fifth survivor whose set-aside analysis did not finish.
   The nine fault patches in eco/faults/ cover the new logic.
 - The new registers add up to 7 ps of clock latency at the SS corner on the row stream's port registers.
+- A second draw of mutants (``--seed 2``) catches 24 of 30 over all modules, under the bar of 26. Its eight
+  survivors are in logic of release 1.0 and have no better test yet (runs/11_release_1_1.rst).
 
 Release 1.0
 -----------

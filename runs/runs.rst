@@ -112,6 +112,15 @@ Runs
      - 0
      - 0
      - 9,695
+   * - 11 (11_release_1_1.rst)
+     - 8ea6ff6
+     - release 1.1: make signoff from a clean clone, and signoff run --release, both SIGNOFF PASS
+     - +37.9 ps
+     - 0
+     - +5.8 ps
+     - 0
+     - 0
+     - 9,695
 
 WNS is setup at SS and hold at FF, from sign-off's own extraction where the run reached it. Cell area is
 sign-off's, without fill, decap and taps.

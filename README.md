@@ -16,7 +16,7 @@ the cells that the release 1.1 ECO added to the layout of release 1.0 (runs/layo
 | Release | Release commit | Layout | Sign-off run | Change |
 |---|---|---|---|---|
 | 1.0 | cf4a2b6 | commit a84fb09 | 08 (whole run), 09 (clean clone, --release) | first hand-off |
-| 1.1 | the commit that adds this row | ECO of the 1.0 layout, commit c77d6a3 | 10 (whole run, --record) | STALL_CYCLES at 0x040, ID revision 02 |
+| 1.1 | 8ea6ff6 | ECO of the 1.0 layout, commit c77d6a3 | 10 (whole run, --record), 11 (clean clone, --release) | STALL_CYCLES at 0x040, ID revision 02 |
 
 Release 1.0 was also tagged `v1.0` where it was made, but the tag is not part of the landed history, so each
 release is named by its commit. Release 1.0 stays buildable from its commit, and from any later one: its RTL,
@@ -78,9 +78,9 @@ The stall figures are the worst over all endpoints of each group, at SS for setu
 (`make check-stall-paths`). By kind of endpoint, the freeze reaches 513 register inputs (489 in release 1.0; the 24
 new ones are the stall count's), 8 scan inputs, 123 clock-gate enables and 8 SRAM enables, and the raw TREADY 13
 register inputs and 2 clock-gate enables. The check now counts 8 scan inputs in both modes: in shift mode it had
-lost the five scan links behind clock gates, whose test enable the timer reads as stopping the clock (doc/
-design_review.rst, E1). The idle ratio uses the bench's `idle` run against the steady part of its `workload` run
-at TT (`make check-idle-ratio`).
+lost the five scan links behind clock gates, whose test enable the timer reads as stopping the clock
+(doc/design_review.rst, E1). The idle ratio uses the bench's `idle` run against the steady part of its `workload`
+run at TT (`make check-idle-ratio`).
 
 ## Status
 
@@ -97,6 +97,10 @@ Open:
 - Four mutants survive that no test can tell from the design (doc/plan.rst, section Verification). In the draw of
   release 1.1 a fifth, in the extension inverse's odd-limb select, survives because sign-off's analysis that set it
   aside in run 08 did not finish; no mutant was drawn in the new logic, which the nine fault patches cover.
+- A second draw of mutants (`--seed 2`, run 11) catches 24 of 30 over all modules, under the bar of 26, and 18 of
+  20 in control. Its eight survivors lie in logic of release 1.0 (batch inverter, frame scheduler, quotient stage,
+  port reset, operand pre-sum, inverse multiplier, column combiner), and none has a better test yet
+  (runs/11_release_1_1.rst).
 - Flat timing of the block inside a chip has not been run. The block keeps 5 ps of hold at its ends for it.
 - The bench's stall sweep reaches all frame phases only in its paced part, by a port-level estimate.
 - The router's extraction reads hold at the SRAM inputs up to 3.6 ps better than sign-off's. The flow counts a
@@ -107,7 +111,10 @@ Open:
   need more directed values. Sign-off's equivalence proof, not the simulation, is what judges the result.
 
 `make ci` runs the bench, coverage and mutants of release 1.1 on the patched sources, and the flow through
-placement of the base. The clean-clone runs of the release commit are recorded in runs/11_release_1_1.rst.
+placement of the base. It passed all nine steps from a clean clone of the release commit 8ea6ff6, with an empty
+HOME, in 12.2 minutes, and `make signoff` there rebuilt both layouts byte for byte and passed the whole sign-off
+run and all nine own checks in 66 minutes (run 11). The commits after 8ea6ff6 add records and documents, and
+the balanced-tree reading of `make handoff-check`, which neither run uses.
 
 ## Use
 
