@@ -192,7 +192,7 @@ index 1deaf89..881020a 100644
  
    // ROW INGRESS
 diff --git a/tb/hornsea_dqc_tb.sv b/tb/hornsea_dqc_tb.sv
-index 25852c7..65581a0 100644
+index 25852c7..018462c 100644
 --- a/tb/hornsea_dqc_tb.sv
 +++ b/tb/hornsea_dqc_tb.sv
 @@ -16,6 +16,7 @@ module hornsea_dqc_tb;
@@ -295,7 +295,7 @@ index 25852c7..65581a0 100644
            psel <= 1'b0;
            penable <= 1'b0;
            note_progress();
-@@ -975,11 +1001,18 @@ module hornsea_dqc_tb;
+@@ -975,12 +1001,28 @@ module hornsea_dqc_tb;
      apb_post(1'b0, address, '0, 4'b0000, APB_REFUSED, '0);
    endtask
  
@@ -305,16 +305,27 @@ index 25852c7..65581a0 100644
 +  endtask
 +
    // RESETS
++  // The stream handshakes must fall with rst_n itself, so they are checked before the next clk edge
++  // can reach the registers behind them.
++  localparam real HANDSHAKE_CHECK_NS = 0.1;
++
    task automatic core_reset(input real length_ns);
      rst_n = 1'b0;
      armed = 1'b0;
      core_reset_seen = 1'b1;
+-    #(length_ns * 1ns);
 +    pass_busy = 1'b0;
 +    stall_count = 0;
-     #(length_ns * 1ns);
++    #(HANDSHAKE_CHECK_NS * 1ns);
++    if (s_axis_row_tready !== 1'b0 || s_axis_pq_tready !== 1'b0 || m_axis_q_tvalid !== 1'b0) begin
++      fail($sformatf("%0.1f ns after rst_n fell: s_axis_row_tready %b, s_axis_pq_tready %b, m_axis_q_tvalid %b",
++                     HANDSHAKE_CHECK_NS, s_axis_row_tready, s_axis_pq_tready, m_axis_q_tvalid));
++    end
++    #((length_ns - HANDSHAKE_CHECK_NS) * 1ns);
      rst_n = 1'b1;
    endtask
-@@ -1038,7 +1071,14 @@ module hornsea_dqc_tb;
+ 
+@@ -1038,7 +1080,14 @@ module hornsea_dqc_tb;
      pq_enable = partials_on;
      armed = 1'b1;
      note_progress();
@@ -329,7 +340,7 @@ index 25852c7..65581a0 100644
      $display("pass %0d started at %0.1f ns", pass_count, $realtime);
    endtask
  
-@@ -1050,6 +1090,7 @@ module hornsea_dqc_tb;
+@@ -1050,6 +1099,7 @@ module hornsea_dqc_tb;
      apb_expect(ADDR_STATUS, STATUS_DONE);
      apb_expect(ADDR_ROWS_IN, pass_rows);
      apb_expect(ADDR_QUOTIENTS_OUT, pass_rows);
@@ -337,7 +348,7 @@ index 25852c7..65581a0 100644
      apb_expect(ADDR_ERROR, expected_errors);
      if (expected_errors != 0) begin
        apb_write(ADDR_ERROR, expected_errors);
-@@ -1058,8 +1099,8 @@ module hornsea_dqc_tb;
+@@ -1058,8 +1108,8 @@ module hornsea_dqc_tb;
      previous_q = expected_q;
      @(negedge clk);
      armed = 1'b0;
@@ -348,7 +359,7 @@ index 25852c7..65581a0 100644
    endtask
  
    task automatic run_pass(input pass_plan_t new_plan);
-@@ -1087,12 +1128,41 @@ module hornsea_dqc_tb;
+@@ -1087,12 +1137,57 @@ module hornsea_dqc_tb;
      apb_expect(ADDR_NUM_BATCHES, 32'h0);
      apb_expect(ADDR_ROWS_IN, 32'h0);
      apb_expect(ADDR_QUOTIENTS_OUT, 32'h0);
@@ -387,18 +398,36 @@ index 25852c7..65581a0 100644
 +    end
 +  endtask
 +
++  // Quotients leave a batch in a burst, one per frame, so the row rate is taken from the first
++  // quotients of whole batches.
++  function automatic real expect_row_rate(input int unsigned first_batch, input int unsigned last_batch);
++    real cycles_per_row;
++    real expected;
++    cycles_per_row = real'(q_cycle[ROWS_PER_BATCH * last_batch] - q_cycle[ROWS_PER_BATCH * first_batch])
++                   / real'(ROWS_PER_BATCH * (last_batch - first_batch));
++    expected = (2 * plan.columns > 12) ? 2.0 * plan.columns : 12.0;
++    if (cycles_per_row > 1.02 * expected || cycles_per_row < 0.98 * expected) begin
++      fail($sformatf("at C = %0d a row took %0.3f cycles from batch %0d to batch %0d, expected %0.1f",
++                     plan.columns, cycles_per_row, first_batch, last_batch, expected));
++    end
++    $display("row rate at C = %0d: %0.3f cycles per row", plan.columns, cycles_per_row);
++    return cycles_per_row;
++  endfunction
++
    typedef logic [31:0] config_words_t [10];
  
    task automatic read_config(output config_words_t words);
-@@ -1133,6 +1203,7 @@ module hornsea_dqc_tb;
+@@ -1133,7 +1228,8 @@ module hornsea_dqc_tb;
      full_rate();
      start_pass();
      finish_pass();
+-    cycles_per_row = real'(q_cycle[1280] - q_cycle[512]) / 768.0;
 +    expect_no_stall();
-     cycles_per_row = real'(q_cycle[1280] - q_cycle[512]) / 768.0;
++    cycles_per_row = expect_row_rate(2, 5);
      $display("FIGURE cycles_per_row %0.3f", cycles_per_row);
      $display("FIGURE load_start_ns %0.1f", q_time_ns[512]);
-@@ -1169,10 +1240,15 @@ module hornsea_dqc_tb;
+     $display("FIGURE load_end_ns %0.1f", q_time_ns[1280]);
+@@ -1169,10 +1265,15 @@ module hornsea_dqc_tb;
      prepare_pass(clean_plan(5, 3));
      write_config();
      start_pass();
@@ -415,15 +444,16 @@ index 25852c7..65581a0 100644
      $display("backpressure: %0d sink phases", chaos_phase);
      if (chaos_phase < 8) begin
        fail("backpressure run too short to visit every sink mode twice");
-@@ -1185,6 +1261,7 @@ module hornsea_dqc_tb;
+@@ -1185,6 +1286,8 @@ module hornsea_dqc_tb;
      row_overrun = 1'b1;
      pq_overrun = 1'b1;
      run_pass(clean_plan(columns, batches));
 +    expect_no_stall();
++    void'(expect_row_rate(1, batches - 1));
    endtask
  
    // Row 255 of every batch waits before its last beat, so its row sum is written long after its
-@@ -1274,7 +1351,7 @@ module hornsea_dqc_tb;
+@@ -1274,7 +1377,7 @@ module hornsea_dqc_tb;
        fail("fewer than two batches of rows arrived while the partial quotients were held");
      end
      if (q_received != 0) begin
@@ -432,7 +462,11 @@ index 25852c7..65581a0 100644
      end
      pq_enable = 1'b1;
      note_progress();
-@@ -1313,12 +1390,18 @@ module hornsea_dqc_tb;
+@@ -1310,15 +1413,22 @@ module hornsea_dqc_tb;
+     bit error;
+     bit done;
+     config_words_t saved;
++    int unsigned open_wait;
  
      measure_access();
  
@@ -452,7 +486,7 @@ index 25852c7..65581a0 100644
      fork
        apb_access(1'b0, ADDR_STATUS, 32'h0, 4'b0000, data, error, done);
        begin
-@@ -1337,6 +1420,7 @@ module hornsea_dqc_tb;
+@@ -1337,9 +1447,36 @@ module hornsea_dqc_tb;
        fail($sformatf("STATUS read with rst_n in its cycle 1: done %0d, pslverr %0d, data %h", done, error, data));
      end
      stale_sources(500);
@@ -460,7 +494,36 @@ index 25852c7..65581a0 100644
      expect_reset_values();
      run_pass(clean_plan(6, 1));
  
-@@ -1554,10 +1638,12 @@ module hornsea_dqc_tb;
++    // core reset a quarter cycle after a clk edge, with a stream handshake open
++    prepare_pass(clean_plan(6, 2));
++    write_config();
++    @(negedge clk);
++    sink_mode = SINK_RANDOM;
++    start_pass();
++    wait_until_quotients(20);
++    open_wait = 0;
++    forever begin
++      @(posedge clk);
++      #(period_ns * 0.25ns);
++      if ({s_axis_row_tready, s_axis_pq_tready, m_axis_q_tvalid} === 3'b111) begin
++        break;
++      end
++      open_wait++;
++      if (open_wait > 2000 && {s_axis_row_tready, s_axis_pq_tready, m_axis_q_tvalid} != 3'b000) begin
++        break;
++      end
++    end
++    $display("core reset with s_axis_row_tready %b, s_axis_pq_tready %b, m_axis_q_tvalid %b", s_axis_row_tready,
++             s_axis_pq_tready, m_axis_q_tvalid);
++    core_reset(CORE_RESET_NS);
++    stale_sources(300);
++    full_rate();
++    expect_reset_values();
++
+     // core reset alone, in each pclk cycle of a write and of a read
+     for (int i = 0; i <= access_cycles; i++) begin
+       old_value = 32'h0100_0000 + i;
+@@ -1554,10 +1691,12 @@ module hornsea_dqc_tb;
  
      // refusals with no pass running; none changes a register or sets a flag
      read_config(saved);
@@ -475,7 +538,7 @@ index 25852c7..65581a0 100644
      apb_read_refused(12'h3F0);
      apb_read_refused(12'h7FC);
      apb_write_refused(z_address(0) + 12'd1, 32'h5, 4'b1111);
-@@ -1569,6 +1655,9 @@ module hornsea_dqc_tb;
+@@ -1569,6 +1708,9 @@ module hornsea_dqc_tb;
      apb_write_refused(ADDR_STATUS, 32'h3, 4'b1111);
      apb_write_refused(ADDR_ROWS_IN, 32'h5, 4'b1111);
      apb_write_refused(ADDR_QUOTIENTS_OUT, 32'h5, 4'b1111);
@@ -485,7 +548,7 @@ index 25852c7..65581a0 100644
      apb_write_refused(ADDR_Z, 32'h0000_0005, 4'b0111);
      apb_write_refused(ADDR_Z, 32'h0000_0005, 4'b0001);
      apb_write_refused(ADDR_Z, 32'hFFFF_FFFF, 4'b1110);
-@@ -1578,6 +1667,7 @@ module hornsea_dqc_tb;
+@@ -1578,6 +1720,7 @@ module hornsea_dqc_tb;
      apb_expect(ADDR_ID, ID_VALUE);
      apb_expect(ADDR_STATUS, 32'h0);
      apb_expect(ADDR_ERROR, 32'h0);
@@ -493,7 +556,7 @@ index 25852c7..65581a0 100644
  
      // START with an invalid configuration
      apb_write(ADDR_CTRL, 32'h0);
-@@ -1612,7 +1702,7 @@ module hornsea_dqc_tb;
+@@ -1612,7 +1755,7 @@ module hornsea_dqc_tb;
        apb_write(s_address(i), s_word[i]);
      end
      // Limb 0 of alpha_0 is staged and then replaced by the limb 0 written for alpha_2, so alpha_0
@@ -502,7 +565,7 @@ index 25852c7..65581a0 100644
      staged = stimulus.quartic(0);
      apb_write(alpha_address(0, 0), alpha_words[0][0]);
      apb_write(alpha_address(0, 2), alpha_words[0][2]);
-@@ -1659,7 +1749,9 @@ module hornsea_dqc_tb;
+@@ -1659,7 +1802,9 @@ module hornsea_dqc_tb;
      apb_write_refused(alpha_address(0, 1), 32'h0000_0002, 4'b1111);
      apb_write_refused(alpha_address(2, 2), P_WORD + 3, 4'b1111);
      apb_write_refused(alpha_address(2, 3), 32'h0000_0004, 4'b1111);
@@ -512,7 +575,7 @@ index 25852c7..65581a0 100644
      apb_expect(ADDR_STATUS, STATUS_BUSY);
      apb_read(ADDR_ERROR, data);
      if ((data & ERR_APB_RANGE) != 0) begin
-@@ -1679,6 +1771,7 @@ module hornsea_dqc_tb;
+@@ -1679,6 +1824,7 @@ module hornsea_dqc_tb;
        apb_expect(ADDR_QUOTIENTS_OUT, q_received);
        stall_rows = row_taken / beats_per_row;
        apb_expect(ADDR_ROWS_IN, stall_rows);
@@ -520,7 +583,7 @@ index 25852c7..65581a0 100644
        clk_wait(400);
      end
      @(negedge clk);
-@@ -1686,6 +1779,16 @@ module hornsea_dqc_tb;
+@@ -1686,6 +1832,16 @@ module hornsea_dqc_tb;
      note_progress();
      finish_pass();
  
