@@ -670,7 +670,7 @@ Verification
 
 The top-level bench (tb/hornsea_dqc_tb.sv) takes its expected values from the reference model
 (model/dqc_model_pkg.sv) and observes only the ports. Its ten runs are listed in design.json; together they take
-about 20 s in the simulator (24 s with the release 1.1 checks). From release 1.1 the bench keeps its own count of
+about 20 s in the simulator (22 s with the release 1.1 checks). From release 1.1 the bench keeps its own count of
 frozen cycles from the ports and checks STALL_CYCLES at the end of every pass, after DONE and after START, for
 reads while BUSY, at 0 in the runs without backpressure, and after a core reset, and it checks that 0x040 refuses
 every write. The unit bench of the pass sequencer shortens the count to four bits to reach saturation, and
@@ -696,5 +696,22 @@ a mutant of the extension inverse's odd-limb select that run 08 set aside by sig
 output uses; in this run that analysis ended before it decided. No mutant of the draw falls in the new logic, so
 nine fault patches in eco/faults/ plant its likely faults, each of which sign-off's fault check sees fail: seven
 fail the bench and two, a count that wraps and one that counts outside a pass, fail the unit benches, since the
-ports can't show them within a bench run. A second draw (``--seed 2``, run 11) has no mutant in the new logic either, and its eight
-survivors in release 1.0's logic (24 of 30 caught, under the bar of 26) still need better tests.
+ports can't show them within a bench run.
+
+A second draw (``--seed 2``, run 11) has no mutant in the new logic either, and caught 24 of 30 over all modules
+(under the bar of 26) and 18 of 20 in control. Its eight survivors lie in release 1.0's logic. Two got better
+tests after the release, and the bench now catches 24 of 30 and 20 of 20 of that draw (run 12):
+
+- a term of the combiner's landing stall held at 1 halves the row rate, which the workload, ``c1`` and ``codd``
+  runs now measure against max(2C, 12) cycles;
+- a port reset synchronizer without reset leaves the stream handshakes open after ``rst_n`` falls, which every
+  core reset now checks before the next ``clk`` edge.
+
+Five change nothing that the specification lets a user see: the port reset's bypass, which acts only with
+``test_mode`` at 1; an early load of the batch inverter's chain register during a freeze, which reloads the same
+value six live cycles before any reader; the quotient parity tag of the operand pre-sum, which no reader of a
+quotient result compares; the frame counter's rest while idle, a power feature that delays the end of a pass by
+about 10 ns; and a partial-quotient TREADY that drops for one cycle after each beat, which AXI4-Stream allows.
+The sixth, bit 19 of a carry in the inverse multiplier's estimate tree, gives a wrong product only for about one
+in 2^16 operands, and no test reaches it yet: a directed test needs batch points chosen from the inverse unit's
+sequence of operations.

@@ -201,7 +201,9 @@ Those of release 1.0 below stand. Also:
   The nine fault patches in eco/faults/ cover the new logic.
 - The new registers add up to 7 ps of clock latency at the SS corner on the row stream's port registers.
 - A second draw of mutants (``--seed 2``) catches 24 of 30 over all modules, under the bar of 26. Its eight
-  survivors are in logic of release 1.0 and have no better test yet (runs/11_release_1_1.rst).
+  survivors are in logic of release 1.0. The bench of commit 1f16fe4, after the release, catches two of them;
+  of the other six, five are invisible at the ports and one has no test yet (doc/plan.rst, section
+  Verification).
 
 Release 1.0
 -----------

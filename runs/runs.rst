@@ -121,6 +121,15 @@ Runs
      - 0
      - 0
      - 9,695
+   * - 12 (12_bench_after_release.rst)
+     - 1f16fe4
+     - stronger bench on the layout of run 10, whole sign-off, SIGNOFF PASS
+     - +37.9 ps
+     - 0
+     - +5.8 ps
+     - 0
+     - 0
+     - 9,695
 
 WNS is setup at SS and hold at FF, from sign-off's own extraction where the run reached it. Cell area is
 sign-off's, without fill, decap and taps.

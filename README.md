@@ -97,10 +97,12 @@ Open:
 - Four mutants survive that no test can tell from the design (doc/plan.rst, section Verification). In the draw of
   release 1.1 a fifth, in the extension inverse's odd-limb select, survives because sign-off's analysis that set it
   aside in run 08 did not finish; no mutant was drawn in the new logic, which the nine fault patches cover.
-- A second draw of mutants (`--seed 2`, run 11) catches 24 of 30 over all modules, under the bar of 26, and 18 of
-  20 in control. Its eight survivors lie in logic of release 1.0 (batch inverter, frame scheduler, quotient stage,
-  port reset, operand pre-sum, inverse multiplier, column combiner), and none has a better test yet
-  (runs/11_release_1_1.rst).
+- A second draw of mutants (`--seed 2`) caught 24 of 30 over all modules, under the bar of 26, and 18 of 20 in
+  control (run 11). After the release the bench measures the row rate and checks the stream handshakes at every
+  core reset, which catches two of its eight survivors (20 of 20 in control, run 12). Of the six left, five change
+  nothing that the specification lets a user see, and one, a carry bit of the inverse multiplier's estimate tree,
+  is visible only on rare operands and has no test yet (doc/plan.rst, section Verification). The all-modules bar
+  of that draw is still missed (24 of 30).
 - Flat timing of the block inside a chip has not been run. The block keeps 5 ps of hold at its ends for it.
 - The bench's stall sweep reaches all frame phases only in its paced part, by a port-level estimate.
 - The router's extraction reads hold at the SRAM inputs up to 3.6 ps better than sign-off's. The flow counts a
@@ -113,8 +115,10 @@ Open:
 `make ci` runs the bench, coverage and mutants of release 1.1 on the patched sources, and the flow through
 placement of the base. It passed all nine steps from a clean clone of the release commit 8ea6ff6, with an empty
 HOME, in 12.2 minutes, and `make signoff` there rebuilt both layouts byte for byte and passed the whole sign-off
-run and all nine own checks in 66 minutes (run 11). The commits after 8ea6ff6 add records and documents, and
-the balanced-tree reading of `make handoff-check`, which neither run uses.
+run and all nine own checks in 66 minutes (run 11). After the release, commit 1f16fe4 added two bench checks
+(row rate, stream handshakes at reset) to the release 1.1 patch; the whole sign-off passed again on the same
+layout (run 12), and `make ci` passed all nine steps from a clean clone of 1f16fe4 in 11.6 minutes. The later
+commits add records and documents only.
 
 ## Use
 
