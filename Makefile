@@ -40,6 +40,8 @@ include flow/backend.mk
 include scripts/checks.mk
 include flow/handoff.mk
 include flow/patch.mk
+include flow/spare.mk
+include flow/metal.mk
 
 # The placed database is the last one of the flow that CI builds. The floorplan check reads these three from
 # the environment.
