@@ -19,8 +19,14 @@ CHECKS_MAKEFILE := $(firstword $(MAKEFILE_LIST))
 CHECK_CORNERS := SS TT FF
 STALL_CORNERS := SS FF
 CELL_MODELS := $(CHECKS_DIR)/cells/asap7_cells.v
+# A layout built by a later stage adds the checks of what that stage builds (LAYOUT_CHECKS), and their bad-input
+# tests (LAYOUT_CHECK_TESTS).
+LAYOUT_CHECKS ?=
+LAYOUT_CHECK_TESTS ?=
 CHECK_TARGETS := check-four-state check-scan-shift check-slvt-share check-utilization check-clock-report \
-  check-idle-ratio check-stall-paths check-stall-runs check-equivalence
+  check-idle-ratio check-stall-paths check-stall-runs check-equivalence $(LAYOUT_CHECKS)
+STAGE_CHECK_TESTS := tests/revision_check_bad.sh tests/spare_coverage_bad.sh tests/frozen_except_bad.sh
+CHECK_TESTS := $(filter-out $(STAGE_CHECK_TESTS),$(wildcard tests/*_bad.sh)) $(LAYOUT_CHECK_TESTS)
 
 CHECKS_ENV = FLOW_HOME=$(FLOW_HOME) PLATFORM_DIR=$(PLATFORM_DIR) CHECK_THREADS=$(CHECK_THREADS) \
   CHECK_DEF=$(FINAL_DEF) CHECK_SPEF=$(CHECK_SPEF) SIM4=$(SIM4) OPENROAD=$(OPENROAD) CELL_MODELS=$(CELL_MODELS)
@@ -209,6 +215,38 @@ check-ir-pitch: $(FINAL_DEF) $(CHECK_SPEF) $(FUNC_SDC) $(POWER_CONFIG)
 	  grep -q "^$$name " $$figures || { echo "CHECK FAIL ir_pitch: no $$name in $$figures"; exit 1; }; \
 	done
 
+# SPARE CELLS AND REVISION
+# The first two read the final DEF as text, with the kit's LEF for sizes and pin directions, and REVISION is the
+# value that the tie cells must give. The frozen list of the sign-off configuration is compared with the summary
+# of the spare stage where the layout has one, and with that of the patch stage otherwise.
+REVISION ?= 0x03
+SPARE_LEF = $(CELL_LEF) $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+FROZEN_CONFIG ?= $(CONFIG)
+FROZEN_SUMMARY ?= $(firstword $(wildcard $(LAYOUT_DIR)/spare.json) $(LAYOUT_DIR)/patch.json)
+
+.PHONY: check-revision check-spare-coverage check-frozen-except
+
+check-revision: $(FINAL_DEF) scripts/revision_check.py
+	@mkdir -p $(CHECKS_DIR)/revision
+	python3 scripts/revision_check.py --def $(FINAL_DEF) $(foreach lef,$(CELL_LEF),--lef $(lef)) --revision $(REVISION) \
+	  > $(CHECKS_DIR)/revision/revision.log 2>&1; \
+	  status=$$?; grep -v '^read ' $(CHECKS_DIR)/revision/revision.log; \
+	  [ $$status -eq 0 ] && grep -q '^CHECK PASS' $(CHECKS_DIR)/revision/revision.log
+
+check-spare-coverage: $(FINAL_DEF) scripts/spare_coverage.py
+	@mkdir -p $(CHECKS_DIR)/spare_coverage
+	python3 scripts/spare_coverage.py --def $(FINAL_DEF) $(foreach lef,$(SPARE_LEF),--lef $(lef)) \
+	  > $(CHECKS_DIR)/spare_coverage/spare_coverage.log 2>&1; \
+	  status=$$?; cat $(CHECKS_DIR)/spare_coverage/spare_coverage.log; \
+	  [ $$status -eq 0 ] && grep -q '^CHECK PASS' $(CHECKS_DIR)/spare_coverage/spare_coverage.log
+
+check-frozen-except: $(FROZEN_CONFIG) $(FROZEN_SUMMARY) scripts/frozen_except_check.py
+	@mkdir -p $(CHECKS_DIR)/frozen_except
+	python3 scripts/frozen_except_check.py $(FROZEN_CONFIG) $(FROZEN_SUMMARY) \
+	  > $(CHECKS_DIR)/frozen_except/frozen_except.log 2>&1; \
+	  status=$$?; cat $(CHECKS_DIR)/frozen_except/frozen_except.log; \
+	  [ $$status -eq 0 ] && grep -q '^CHECK PASS' $(CHECKS_DIR)/frozen_except/frozen_except.log
+
 # BAD INPUTS
 # Each generator writes a faulty copy of one input and passes only when its check fails on that copy. The
 # sign-off excerpts are cut from the sign-off folder of the same layout, and the view read-back takes the
@@ -218,15 +256,16 @@ VIEW_SPEF ?= $(LAYOUT_DIR)/final_SS.spef
 
 TEST_ENV = $(CHECKS_ENV) CHECKS_DIR=$(CHECKS_DIR) LAYOUT_DIR=$(LAYOUT_DIR) SIGNOFF_DIR=$(SIGNOFF_DIR) VIEW_SPEF=$(VIEW_SPEF) \
   FINAL_NETLIST=$(FINAL_NETLIST) SCAN_CHAINS=$(SCAN_CHAINS) SYNTH_NETLIST=$(SYNTH_NETLIST) FUNC_SDC=$(FUNC_SDC) \
-  CHECK_SDC=$(FUNC_SDC) RTL_FILES="$(RTL_FILES)" BENCH_FILES="$(BENCH_FILES)" BENCH_TOP=$(BENCH_TOP) PERIOD_NS=$(PERIOD_NS)
+  CHECK_SDC=$(FUNC_SDC) RTL_FILES="$(RTL_FILES)" BENCH_FILES="$(BENCH_FILES)" BENCH_TOP=$(BENCH_TOP) PERIOD_NS=$(PERIOD_NS) \
+  REVISION=$(REVISION) FROZEN_CONFIG=$(FROZEN_CONFIG) FROZEN_SUMMARY=$(FROZEN_SUMMARY)
 
 test-checks: $(FINAL_NETLIST) $(FINAL_DEF) $(SCAN_CHAINS) $(SYNTH_NETLIST) $(CHECK_SPEF) $(CELL_MODELS)
 	@mkdir -p $(CHECKS_DIR)
 	@failed=0; \
-	for test in tests/*_bad.sh; do \
+	for test in $(CHECK_TESTS); do \
 	  log=$(CHECKS_DIR)/$$(basename $$test .sh).log; \
 	  if $(TEST_ENV) $$test > $$log 2>&1; then echo "PASS $$test"; \
 	  else echo "FAIL $$test ($$log)"; failed=$$((failed + 1)); fi; \
 	done; \
-	echo "test-checks: $$failed of $$(ls tests/*_bad.sh | wc -l) failed"; \
+	echo "test-checks: $$failed of $(words $(CHECK_TESTS)) failed"; \
 	[ $$failed -eq 0 ]
