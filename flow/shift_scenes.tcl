@@ -1,7 +1,8 @@
 # SHIFT SCENES
-# A kit clock gate whose test enable is held at 1 passes no rising edge in the timer, although the cell then
-# passes every clock edge. With scan_en held at 1 the flops behind the 136 clock gates would have no clock in
-# shift mode, and their scan links would be neither repaired nor reported, so scan_en is left free here.
+# The stages after release 1.1 leave scan_en free in shift mode, where the shift SDC holds it at 1, so that the
+# scan enable's own paths to every SE pin and to the scan output gates are timed and repaired as well. The router's
+# timer passes the clock through a kit clock gate whose test enable is held at 1, so the scan links behind the 136
+# gates are timed either way.
 proc read_shift_scenes {} {
   read_sdc -mode shift $::env(SHIFT_SDC)
   set_mode shift

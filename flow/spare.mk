@@ -14,7 +14,8 @@ SPARE_SIGNOFF_DIR := build/signoff/hornsea_dqc_spare
 SPARE_FINAL_INPUTS = $(SPARE_LAYOUT)/8_spare.odb flow/final.tcl $(EXTRACTION_RULES) $(BACKEND_SETUP)
 SPARE_MAKE = $(MAKE) --no-print-directory BUILD=$(SPARE_DIR) DESIGN=$(SPARE_DESIGN) CONFIG=$(SPARE_CONFIG) \
   CHECKS_DIR=$(SPARE_CHECKS_DIR) SIGNOFF_DIR=$(SPARE_SIGNOFF_DIR) POWER_CONFIG=$(SPARE_CONFIG) \
-  FINAL_INPUTS="$(SPARE_FINAL_INPUTS)" SCAN_CHAINS=$(SPARE_LAYOUT)/scan_chains.txt
+  FINAL_INPUTS="$(SPARE_FINAL_INPUTS)" SCAN_CHAINS=$(SPARE_LAYOUT)/scan_chains.txt \
+  LAYOUT_CHECKS="check-revision check-spare-coverage check-frozen-except" LAYOUT_CHECK_TESTS="$(STAGE_CHECK_TESTS)"
 
 .PHONY: spare-src spare-synth spare-stage spare-final spare-picture spare-checks spare-handoff spare-handoff-check
 
@@ -69,6 +70,12 @@ spare-stage: $(SPARE_LAYOUT)/8_spare.odb
 # FINAL STAGES, CHECKS AND HAND-OFF OF THE RELEASE 1.2 LAYOUT
 spare-final: spare-stage
 	@$(SPARE_MAKE) final
+
+# The spare cells over the layout, for the run records.
+spare-picture: spare-final
+	@QT_QPA_PLATFORM=offscreen FLOW_HOME=$(FLOW_HOME) LAYOUT_DEF=$(SPARE_LAYOUT)/final.def LAYOUT_PNG=$(SPARE_LAYOUT)/final_spare.png \
+	  $(OPENROAD) -no_init -exit flow/picture_spare.tcl > $(SPARE_LAYOUT)/final_spare.log 2>&1 \
+	  || { tail -20 $(SPARE_LAYOUT)/final_spare.log; exit 1; }
 
 spare-checks: spare-final
 	@$(SPARE_MAKE) checks

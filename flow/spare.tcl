@@ -170,27 +170,27 @@ proc near_anchor {column row} {
   list [expr {$::anchor_x + [um [expr {0.54 * $column}]]}] [expr {$::anchor_y + $row * $::row_height}]
 }
 
-set taken [new_cell $revision_prefix.select_taken NOR2x1 {*}[near_anchor -6 -2]]
+set taken [new_cell $revision_prefix.select_taken_gate NOR2x1 {*}[near_anchor -6 -2]]
 attach $taken A $seen_n
 attach $taken B $armed_n
 set taken_net [output_net $taken Y $revision_prefix.select_taken]
-set low [new_cell $revision_prefix.select_low AND5x1 {*}[near_anchor -4 -2]]
-set middle [new_cell $revision_prefix.select_middle AND5x1 {*}[near_anchor -2 -2]]
+set low [new_cell $revision_prefix.select_low_gate AND5x1 {*}[near_anchor -4 -2]]
+set middle [new_cell $revision_prefix.select_middle_gate AND5x1 {*}[near_anchor -2 -2]]
 foreach pin {A B C D E} bit {0 1 2 3 4} {
   attach $low $pin [lindex $address_n $bit]
   attach $middle $pin [lindex $address_n [expr {$bit + 5}]]
 }
-set high [new_cell $revision_prefix.select_high AND4x1 {*}[near_anchor 0 -2]]
+set high [new_cell $revision_prefix.select_high_gate AND4x1 {*}[near_anchor 0 -2]]
 attach $high A [lindex $address_n 10]
 attach $high B [lindex $address_n 11]
 attach $high C $write_n
 attach $high D $taken_net
-set select [new_cell $revision_prefix.select AND3x1 {*}[near_anchor 2 -2]]
+set select [new_cell $revision_prefix.select_gate AND3x1 {*}[near_anchor 2 -2]]
 attach $select A [output_net $low Y $revision_prefix.select_low]
 attach $select B [output_net $middle Y $revision_prefix.select_middle]
 attach $select C [output_net $high Y $revision_prefix.select_high]
 set select_net [output_net $select Y $revision_prefix.select]
-set select_inverter [new_cell $revision_prefix.select_n INVx2 {*}[near_anchor 4 -2]]
+set select_inverter [new_cell $revision_prefix.select_inverter INVx2 {*}[near_anchor 4 -2]]
 attach $select_inverter A $select_net
 set select_n_net [output_net $select_inverter Y $revision_prefix.select_n]
 
