@@ -127,20 +127,32 @@ $(LAYOUT_DIR)/final_units.png: $(LAYOUT_DIR)/final_units_png.inputs
 	@grep -A8 '^unit ' $(LAYOUT_DIR)/final_units.log
 
 # CORRELATION WITH SIGN-OFF
-# The flow's reading of the routed layout against sign-off's, endpoint by endpoint, after a sign-off run of the
-# same layout. The bounds are those of the plan: 2% of the period for setup and 3 ps for hold.
+# The flow's reading of the routed layout against sign-off's, endpoint by endpoint and worst against worst, in
+# both modes, after a sign-off run of the same layout. The bounds are those of the plan: 2% of the mode's clock
+# period for setup and 3 ps for hold.
+# The layout is read as sign-off judged it, so this target checks its inputs and never rebuilds them: an ECO's
+# layout has no rules for its earlier stages, and make would start them again from the floorplan.
 SIGNOFF_DIR ?= build/signoff/hornsea_dqc
 CORRELATE_DIR ?= $(LAYOUT_DIR)/correlation
+SHIFT_PERIOD_NS = $(shell awk '$$1 == "create_clock" && $$3 == "clk" { print $$5 / 1000 }' $(SHIFT_SDC))
+CORRELATE_INPUTS = $(LAYOUT_DIR)/6_eco.odb $(LAYOUT_DIR)/final_SS.spef $(LAYOUT_DIR)/final_FF.spef \
+  $(SIGNOFF_DIR)/parasitics/SS.spef $(SIGNOFF_DIR)/parasitics/FF.spef
+CORRELATE_REPORTS = func:setup=$(SIGNOFF_DIR)/timing/func/SS/setup.rpt func:hold=$(SIGNOFF_DIR)/timing/func/FF/hold.rpt \
+  shift:setup=$(SIGNOFF_DIR)/timing/shift/SS/setup.rpt shift:hold=$(SIGNOFF_DIR)/timing/shift/FF/hold.rpt
 
 .PHONY: correlate
-correlate: $(LAYOUT_DIR)/6_eco.odb $(LAYOUT_DIR)/final_SS.spef
+correlate:
 	$(if $(PNR),,$(error PNR is not set: include tools/tools.mk))
+	@for file in $(CORRELATE_INPUTS); do [ -r $$file ] || { echo "correlate: cannot read $$file"; exit 1; }; done
 	@mkdir -p $(CORRELATE_DIR)
 	@$(BACKEND_ENV) CORRELATE_DB=$(abspath $(LAYOUT_DIR)/6_eco.odb) CORRELATE_DIR=$(abspath $(CORRELATE_DIR)) \
-	  CORRELATE_FLOW_SPEF=$(abspath $(LAYOUT_DIR)/final_SS.spef) \
-	  CORRELATE_SIGNOFF_SPEF=$(abspath $(SIGNOFF_DIR)/parasitics/SS.spef) \
+	  CORRELATE_FLOW_SS_SPEF=$(abspath $(LAYOUT_DIR)/final_SS.spef) CORRELATE_FLOW_FF_SPEF=$(abspath $(LAYOUT_DIR)/final_FF.spef) \
+	  CORRELATE_SIGNOFF_SS_SPEF=$(abspath $(SIGNOFF_DIR)/parasitics/SS.spef) \
+	  CORRELATE_SIGNOFF_FF_SPEF=$(abspath $(SIGNOFF_DIR)/parasitics/FF.spef) \
 	  $(PNR) -exit flow/correlate.tcl > $(CORRELATE_DIR)/correlate.log 2>&1 || { tail -20 $(CORRELATE_DIR)/correlate.log; exit 1; }
-	@grep '^scene slacks' $(CORRELATE_DIR)/correlate.log
-	@python3 scripts/correlation_table.py $(CORRELATE_DIR)/endpoints.tsv $(SIGNOFF_DIR)/timing/func/SS/setup.rpt \
-	  $(SIGNOFF_DIR)/timing/func/FF/hold.rpt --setup-bound $(shell awk 'BEGIN { print $(PERIOD_NS) * 20 }') --hold-bound 3 \
-	  > $(CORRELATE_DIR)/table.tsv; status=$$?; tail -1 $(CORRELATE_DIR)/table.tsv; exit $$status
+	@grep -E '^(scene slacks|scan links)' $(CORRELATE_DIR)/correlate.log
+	@python3 scripts/correlation_table.py $(CORRELATE_DIR)/endpoints.tsv $(addprefix --report ,$(CORRELATE_REPORTS)) \
+	  --bound func:setup=$(shell awk 'BEGIN { print $(PERIOD_NS) * 20 }') --bound func:hold=3 \
+	  --bound shift:setup=$(shell awk 'BEGIN { print $(SHIFT_PERIOD_NS) * 20 }') --bound shift:hold=3 \
+	  > $(CORRELATE_DIR)/table.tsv; status=$$?; grep -E '^(func|shift) (setup|hold):|^correlation' $(CORRELATE_DIR)/table.tsv; \
+	  exit $$status
