@@ -217,9 +217,9 @@ puts "revision: [format 0x%02x $revision] from 16 tie cells and 8 read legs besi
 
 # CLOCK AND SCAN ENABLE LEAVES
 # A spare flop hangs on the nearest leaf of the ungated clk tree that clocks no port register, at most
-# flops_per_leaf of them a leaf, so that no port budget moves and no leaf delay moves by much. Its scan enable comes
-# from the nearest leaf buffer of the scan enable tree.
-set flops_per_leaf 4
+# loads_per_leaf new loads a leaf, so that no port budget moves and no leaf delay moves by much. Its scan enable
+# comes from the nearest leaf buffer of the scan enable tree.
+set loads_per_leaf 4
 set enables_per_leaf 4
 
 proc clock_source {net} {
@@ -425,7 +425,6 @@ set centres [regexp -all -inline {[-0-9.]+} $centres_text]
 
 set clusters {}
 set spare_flops {}
-set clock_uses {}
 set enable_uses {}
 set index 0
 foreach {centre_x centre_y} $centres {
@@ -462,9 +461,6 @@ foreach {centre_x centre_y} $centres {
   foreach kind {flop0 flop1} {
     set flop [dict get $cells $kind]
     attach $flop D $low_net
-    set leaf [nearest_leaf $clock_leaves $clock_uses $flops_per_leaf $point]
-    dict incr clock_uses $leaf
-    attach $flop CLK [$block findNet $leaf]
     set enable [nearest_leaf $enable_leaves $enable_uses $enables_per_leaf $point]
     dict incr enable_uses $enable
     attach $flop SE [$block findNet $enable]
@@ -473,6 +469,80 @@ foreach {centre_x centre_y} $centres {
   }
   lappend clusters [dict create name $prefix x $centre_x y $centre_y cells $cells]
   incr index
+}
+# SPARE CLOCKS
+# The channels between the SRAMs hold no ungated leaf: their logic is clocked behind clock gates, and a wire of
+# up to 167 um from the nearest free leaf left 14 spare clock pins over sign-off's 60 ps slew at TT. A cluster
+# with a free leaf within direct_reach of its centre hangs its flops on that leaf. Any other cluster gets a clock
+# buffer of its own, of the leaf buffers' type, fed from the nearest free leaf, so that one long branch drives one
+# buffer input in place of two clock pins. Feeding the buffers from the level above the leaves instead slowed
+# that level's other leaves and cost 30 ps of setup at SS. Distances run to the nearest pin of a leaf, where the
+# router can branch. A leaf takes loads_per_leaf new loads, a flop or a buffer counting one each.
+set direct_reach [um 25]
+set clock_buffer BUFx4f
+
+proc net_pin_places {net} {
+  lmap iterm [$net getITerms] { location [$iterm getInst] }
+}
+
+proc nearest_pin {places point} {
+  tcl::mathfunc::min {*}[lmap place $places { distance $place $point }]
+}
+
+set sources {}
+dict for {name place} $clock_leaves {
+  dict set sources $name [dict create places [net_pin_places [$block findNet $name]] room $loads_per_leaf kind leaf]
+}
+
+set clock_buffers {}
+foreach cluster $clusters {
+  set point [list [um [dict get $cluster x]] [um [dict get $cluster y]]]
+  set flops [list [dict get $cluster cells flop0] [dict get $cluster cells flop1]]
+  set direct ""
+  set feed ""
+  dict for {name source} $sources {
+    set reach [nearest_pin [dict get $source places] $point]
+    if {[dict get $source kind] eq "leaf"} {
+      if {$reach <= $direct_reach && [dict get $source room] >= 2 && ($direct eq "" || $reach < [lindex $direct 0])} {
+        set direct [list $reach $name]
+      }
+    }
+    if {[dict get $source room] >= 1 && ($feed eq "" || $reach < [lindex $feed 0])} {
+      set feed [list $reach $name]
+    }
+  }
+  if {$direct ne ""} {
+    set name [lindex $direct 1]
+    foreach flop $flops {
+      attach $flop CLK [$block findNet $name]
+    }
+    dict set sources $name room [expr {[dict get $sources $name room] - 2}]
+    continue
+  }
+  if {$feed eq ""} {
+    error "no clock source left for spare cluster [dict get $cluster name]"
+  }
+  lassign $feed reach name
+  set prefix [dict get $cluster name]
+  set buffer [new_cell ${prefix}_clock $clock_buffer [lindex $point 0] [expr {[lindex $point 1] + 2 * $row_height}]]
+  attach $buffer A [$block findNet $name]
+  set local [output_net $buffer Y ${prefix}_clock]
+  $local setSigType CLOCK
+  foreach flop $flops {
+    attach $flop CLK $local
+  }
+  dict set sources $name room [expr {[dict get $sources $name room] - 1}]
+  lappend clock_buffers [list $prefix $name [expr {$reach / double($dbu)}]]
+}
+set leaves_used 0
+dict for {name source} $sources {
+  if {[dict get $source kind] eq "leaf" && [dict get $source room] < $loads_per_leaf} {
+    incr leaves_used
+  }
+}
+puts "spare: clocks from $leaves_used leaves, [llength $clock_buffers] clusters behind a clock buffer of their own"
+foreach entry $clock_buffers {
+  puts [format "spare: %s clock buffer fed from %s, %.1f um away" {*}$entry]
 }
 puts "spare: [llength $clusters] clusters, [llength $added] cells before hold repair"
 
@@ -647,13 +717,21 @@ proc route_changed_nets {round} {
   read_spef $layout_dir/8_spare.spef
 }
 
+# A spare flop behind its cluster's clock buffer is clocked later than the base flop before it in the chain, so an
+# end gets as many delay cells in a round as its shortfall needs at hold_step each.
+set hold_step 8
 set route_round 1
 route_changed_nets $route_round
 set hold_cells {}
-while {$route_round < 4} {
+while {$route_round < 7} {
   set pins {}
   dict for {name slack} [hold_ends] {
     if {[dict exists $hold_before $name] && $slack >= [dict get $hold_before $name] - 0.5} {
+      continue
+    }
+    set net [[sta::sta_to_db_pin [get_pins $name]] getNet]
+    if {$net ne "NULL" && [$net isDoNotTouch]} {
+      puts "hold end left at [format %.1f $slack] ps: $name is on [$net getName], which is held against repair"
       continue
     }
     set setup_paths [find_timing_paths -path_delay max -to [get_pins $name] -group_path_count 1]
@@ -661,7 +739,7 @@ while {$route_round < 4} {
       puts "hold end left at [format %.1f $slack] ps: $name has too little setup slack"
       continue
     }
-    lappend pins $name
+    lappend pins $name [expr {max(1, int(ceil(($hold_margin - $slack) / $hold_step)))}]
   }
   if {![llength $pins]} {
     break
@@ -669,12 +747,14 @@ while {$route_round < 4} {
   incr route_round
   remove_fillers
   global_route -start_incremental
-  foreach name $pins {
-    set cell_name spare_hold_[llength $hold_cells]
-    insert_buffer -buffer_cell ${delay_cell}_ASAP7_75t_L -load_pins [get_pins $name] -buffer_name $cell_name \
-      -net_name ${cell_name}_net
-    lappend hold_cells $cell_name
-    puts "hold: $cell_name in front of $name"
+  foreach {name count} $pins {
+    for {set cell 0} {$cell < $count} {incr cell} {
+      set cell_name spare_hold_[llength $hold_cells]
+      insert_buffer -buffer_cell ${delay_cell}_ASAP7_75t_L -load_pins [get_pins $name] -buffer_name $cell_name \
+        -net_name ${cell_name}_net
+      lappend hold_cells $cell_name
+    }
+    puts "hold: $count delay cells in front of $name"
   }
   legalize_new_cells
   route_changed_nets $route_round
@@ -682,6 +762,10 @@ while {$route_round < 4} {
 set worst ""
 dict for {name slack} [hold_ends] {
   if {[dict exists $hold_before $name] && $slack >= [dict get $hold_before $name] - 0.5} {
+    continue
+  }
+  set net [[sta::sta_to_db_pin [get_pins $name]] getNet]
+  if {$net ne "NULL" && [$net isDoNotTouch]} {
     continue
   }
   if {$worst eq "" || $slack < [lindex $worst 1]} {
@@ -713,8 +797,9 @@ if {[catch {check_setup -verbose} message]} {
 report_design_area
 
 # SUMMARY
-# The cells and sinks that sign-off's frozen check is to expect, among others, for make's comparison with the
-# configuration's except list.
+# Sign-off's frozen check counts the new clock sinks, clock gates and clock buffers as changes of the clock tree,
+# and no added cell elsewhere, so its except list holds the spare cells alone. make check-frozen-except compares
+# the configuration's list with this one.
 set names [lmap inst $added { $inst getName }]
 set summary [open $layout_dir/spare.json w]
 puts $summary "{"
@@ -738,8 +823,12 @@ puts $summary "  \"cells_added\": \[[join [lmap name [concat $names $hold_cells]
 puts $summary "  \"clock_sinks_added\": \[[join [lmap flop $spare_flops { format {"%s"} [$flop getName] }] ", "]\],"
 puts $summary "  \"hold_cells\": \[[join [lmap name $hold_cells { format {"%s"} $name }] ", "]\],"
 puts $summary "  \"scan_insertions\": \[[join [lmap entry $insertions { format {["%s", %d, "%s"]} [lindex $entry 0] [lindex $entry 1] [string map {\\ \\\\} [lindex $entry 2]] }] ", "]\],"
-puts $summary "  \"clock_leaves_used\": [dict size $clock_uses],"
-puts $summary "  \"frozen_except\": \[\"spare_*\", \"$revision_prefix.*\"\]"
+puts $summary "  \"clock_leaves_used\": $leaves_used,"
+puts $summary "  \"clock_buffers\": \[[join [lmap entry $clock_buffers { format {["%s", "%s"]} [lindex $entry 0] [lindex $entry 1] }] ", "]\],"
+set clock_changes [concat [lmap flop $spare_flops { $flop getName }] \
+  [lmap cluster $clusters { [dict get $cluster cells icg] getName }] [lmap entry $clock_buffers { format %s_clock [lindex $entry 0] }]]
+puts $summary "  \"clock_tree_changes\": \[[join [lmap name $clock_changes { format {"%s"} $name }] ", "]\],"
+puts $summary "  \"frozen_except\": \[\"spare_*\"\]"
 puts $summary "}"
 close $summary
 puts "spare: [llength $clusters] clusters, [llength $added] cells and [llength $hold_cells] delay cells added, nets changed $changed"

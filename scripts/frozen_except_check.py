@@ -61,13 +61,14 @@ def compare_spare(entries, summary):
     for entry in sorted(mine - theirs):
         faults.append(f"except entry {entry} is not in the stage's frozen_except")
 
-    # Where the summary also names the cells that the stage added, each must fall under an except entry.
-    added = summary.get("cells_added", [])
+    # Where the summary also names what the stage changed in the clock tree (new sinks, gates and buffers), each
+    # must fall under an except entry. Cells that sign-off's frozen check does not count as changes need none.
+    added = summary.get("clock_tree_changes", [])
     patterns = [matcher(entry) for entry in entries]
     for cell in added:
         if not any(pattern.fullmatch(plain(cell)) for pattern in patterns):
             faults.append(f"added cell {plain(cell)} is not under except")
-    return faults, {"stage_entries": len(listed), "stage_cells_added": len(added)}
+    return faults, {"stage_entries": len(listed), "stage_clock_tree_changes": len(added)}
 
 
 def main():

@@ -18,6 +18,8 @@ NAMED_MASTERS = {"flop0": "SDFH", "flop1": "SDFH", "icg": "ICG", "nand2": "NAND2
                  "tiehi": "TIEHI"}
 CLUSTER_CELL = re.compile(r"spare_c(\d\d)_(" + "|".join(NAMED_MASTERS) + ")")
 HOLD_CELL = re.compile(r"spare_hold_\d+")
+# A cluster that no free clock leaf reaches has a clock buffer of its own, which is no spare kind.
+CLOCK_CELL = re.compile(r"spare_c\d\d_clock")
 NOT_PLACED_CELLS = ("SPACER", "WELLTAP", "ANTENNACELL")
 SWAPPED = ("E", "W", "FE", "FW")
 CHUNK = 2048
@@ -183,8 +185,8 @@ def main():
         if not name.startswith("spare_"):
             continue
         cluster = CLUSTER_CELL.fullmatch(name)
-        if cluster is None and not HOLD_CELL.fullmatch(name):
-            faults.append(f"{name} is not a spare cell or hold cell name")
+        if cluster is None and not HOLD_CELL.fullmatch(name) and not CLOCK_CELL.fullmatch(name):
+            faults.append(f"{name} is not a spare cell, hold cell or cluster clock buffer name")
             continue
         if place is None:
             faults.append(f"{name} is not placed")
@@ -231,15 +233,17 @@ def main():
                               f"{distances[far]:.3f} um at ({site_x[far]:.3f}, {site_y[far]:.3f})")
 
     # SHARE
-    # Ties and hold cells count as spare cells.
+    # Ties, hold cells and cluster clock buffers count as spare cells.
     spare_count = len(spares)
     spare_area = sum(area for _, _, _, area in spares)
     count_pct = 100.0 * spare_count / placed if placed else 100.0
     area_pct = 100.0 * spare_area / cell_area if cell_area else 100.0
     holds = sum(1 for name, _, _, _ in spares if HOLD_CELL.fullmatch(name))
     ties = sum(1 for name, _, _, _ in spares if name.endswith(("_tielo", "_tiehi")))
+    clock_buffers = sum(1 for name, _, _, _ in spares if CLOCK_CELL.fullmatch(name))
     for name, value in (("sites", site_x.size), ("spare_clusters", len(clusters)), ("spare_cells", spare_count),
-                        ("spare_tie_cells", ties), ("spare_hold_cells", holds), ("placed_cells", placed),
+                        ("spare_tie_cells", ties), ("spare_hold_cells", holds),
+                        ("spare_clock_buffers", clock_buffers), ("placed_cells", placed),
                         ("spare_cell_share_pct", f"{count_pct:.3f}"), ("spare_area_um2", f"{spare_area:.3f}"),
                         ("cell_area_um2", f"{cell_area:.3f}"), ("spare_area_share_pct", f"{area_pct:.3f}"),
                         ("worst_euclidean_um", f"{worst['euclidean']:.3f}"),
