@@ -23,7 +23,7 @@ ECO_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO_DIR) DESIGN=$(ECO_DESIGN) CO
 BASE_LAYOUT := build/layout
 BASE_DEF_SHA256 := 4cd6181c8facdb73009f0a884127f308e6bbf3157b9e5394ed4a8395fe1ae974
 
-.PHONY: base eco-src eco-synth eco-patch eco-final eco-picture eco-checks eco-handoff eco-handoff-check
+.PHONY: base eco-src eco-synth eco-patch eco-final eco-picture eco-checks eco-leakage eco-handoff eco-handoff-check
 
 # The ECO's own build only reads the base, the patched sources and the patch stage's database, and never builds
 # them: their rules stand only in the project's main build.
@@ -89,6 +89,9 @@ eco-picture: eco-final
 
 eco-checks: eco-final
 	@$(ECO_MAKE) checks
+
+eco-leakage: eco-final
+	@$(ECO_MAKE) check-leakage
 
 eco-handoff: eco-final
 	@$(ECO_MAKE) handoff HANDOFF_DIR=$(ECO_DIR)/handoff $(if $(RUN),RUN=$(RUN))

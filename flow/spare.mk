@@ -17,7 +17,7 @@ SPARE_MAKE = $(MAKE) --no-print-directory BUILD=$(SPARE_DIR) DESIGN=$(SPARE_DESI
   FINAL_INPUTS="$(SPARE_FINAL_INPUTS)" SCAN_CHAINS=$(SPARE_LAYOUT)/scan_chains.txt \
   LAYOUT_CHECKS="check-revision check-spare-coverage check-frozen-except" LAYOUT_CHECK_TESTS="$(STAGE_CHECK_TESTS)"
 
-.PHONY: spare-src spare-synth spare-stage spare-final spare-picture spare-checks spare-handoff spare-handoff-check
+.PHONY: spare-src spare-synth spare-stage spare-final spare-picture spare-checks spare-leakage spare-handoff spare-handoff-check
 
 # Only the project's main build holds these rules, so that the builds of the copies never rebuild their inputs.
 ifeq ($(BUILD),build)
@@ -79,6 +79,9 @@ spare-picture: spare-final
 
 spare-checks: spare-final
 	@$(SPARE_MAKE) checks
+
+spare-leakage: spare-final
+	@$(SPARE_MAKE) check-leakage
 
 spare-handoff: spare-final
 	@$(SPARE_MAKE) handoff HANDOFF_DIR=$(SPARE_DIR)/handoff $(if $(RUN),RUN=$(RUN))

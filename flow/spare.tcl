@@ -83,7 +83,11 @@ proc distance {a b} {
   expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
 }
 
+# The netlist readers of sign-off refuse a cell and a net of one name.
 proc new_cell {name master x y} {
+  if {[$::block findNet $name] ne "NULL"} {
+    error "cell $name would take the name of a net"
+  }
   set inst [odb::dbInst_create $::block [$::db findMaster ${master}_ASAP7_75t_L] $name]
   if {$inst eq "NULL"} {
     error "could not create $name of $master"
@@ -95,8 +99,8 @@ proc new_cell {name master x y} {
 }
 
 proc new_net {name} {
-  if {[$::block findNet $name] ne "NULL"} {
-    error "net $name exists already"
+  if {[$::block findNet $name] ne "NULL" || [$::block findInst $name] ne "NULL"} {
+    error "net $name would take the name of a net or cell"
   }
   odb::dbNet_create $::block $name
 }
@@ -526,7 +530,7 @@ foreach cluster $clusters {
   set prefix [dict get $cluster name]
   set buffer [new_cell ${prefix}_clock $clock_buffer [lindex $point 0] [expr {[lindex $point 1] + 2 * $row_height}]]
   attach $buffer A [$block findNet $name]
-  set local [output_net $buffer Y ${prefix}_clock]
+  set local [output_net $buffer Y ${prefix}_clock_net]
   $local setSigType CLOCK
   foreach flop $flops {
     attach $flop CLK $local
