@@ -145,6 +145,13 @@ signoff-base: final
 	status=0; signoff run $(CONFIG) -j $(THREADS) || status=1; $(MAKE) --no-print-directory checks || status=1; \
 	[ $$status -eq 0 ]
 
+# MUTANT PROOFS
+# Survivors of the mutant draws that the ports can't show, as patches on the release 1.1 sources, proved against
+# its synthesized netlist at every output and SRAM input pin. It takes about 50 minutes and stays out of CI.
+mutant-proofs: eco-synth
+	SYNTH=$(SYNTH) EQ=$(EQ) THREADS=$(THREADS) scripts/mutant_proofs.sh $(ECO_DIR)/src $(dir $(ECO_SYNTH_NETLIST)) \
+	  $(BUILD)/mutant_proofs
+
 # CI
 # Each step runs whatever the one before left, and the last line counts them. The bench, coverage and mutants are
 # those of release 1.2, on the patched sources; the flow through placement and its proofs are those of the base,
@@ -178,6 +185,6 @@ help:
 	@echo "make bench | synth | eq | early | early-synth | ci | signoff | signoff-1.1 | signoff-base, the flow's floorplan |"
 	@echo "place | cts | route | final, release 1.1's base | eco-src | eco-synth | eco-patch | eco-final | eco-checks,"
 	@echo "release 1.2's spare-src | spare-synth | spare-stage | spare-final | spare-checks | spare-handoff, and the"
-	@echo "metal-only trial's trial-src | trial-synth | trial-stage | trial-final | trial-signoff"
+	@echo "metal-only trial's trial-src | trial-synth | trial-stage | trial-final | trial-signoff; mutant-proofs"
 
-.PHONY: help bench bench-verilator bench-sim unit-benches synth eq early early-synth signoff signoff-1.1 signoff-base ci FORCE
+.PHONY: help bench bench-verilator bench-sim unit-benches synth eq early early-synth signoff signoff-1.1 signoff-base mutant-proofs ci FORCE

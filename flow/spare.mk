@@ -1,10 +1,11 @@
 # RELEASE 1.2 SPARE STAGE
-# Release 1.2 is release 1.1 with the ID's revision byte read from tie cells. Its sources are a copy with both
-# patches of eco/ applied in order. The spare stage puts spare clusters and the revision's tie cells and read legs
+# Release 1.2 is release 1.1 with the ID's revision byte read from tie cells. Its sources are a copy with the
+# patches of eco/ applied in order: release 1.1's, the bench's directed run for the inverse multiplier's carry, and
+# the revision's. The spare stage puts spare clusters and the revision's tie cells and read legs
 # into the routed layout of release 1.1, which flow/patch.mk builds in build/eco/layout, and the rest is this
 # Makefile again with BUILD and DESIGN pointed at the copy.
 SPARE_DIR := build/spare
-SPARE_PATCHES := eco/stall_cycles.patch eco/revision.patch
+SPARE_PATCHES := eco/stall_cycles.patch eco/bench_inverse_carry.patch eco/revision.patch
 SPARE_DESIGN := $(SPARE_DIR)/design.json
 SPARE_CONFIG := signoff/hornsea_dqc_spare.toml
 SPARE_LAYOUT := $(SPARE_DIR)/layout
