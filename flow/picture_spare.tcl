@@ -10,7 +10,7 @@ set block [ord::get_db_block]
 
 # SPARE CELLS
 # Highlight groups in the viewer's fixed colours: the spare flops in red (4), the other spare cells in yellow (1),
-# the delay cells of their scan links in green (0), and the revision's tie cells, select and read legs in cyan (3).
+# the delay cells of their scan links in green (0), and the revision's tie cells, select and read legs in violet (3).
 set flops {}
 set gates {}
 set delays {}
@@ -52,7 +52,7 @@ proc draw_spares {} {
   foreach {colour text} [list #ff0000 "spare flops: [llength $::flops]" \
                            #ffff00 "other spare cells: [llength $::gates]" \
                            #00ff00 "delay cells of spare scan links: [llength $::delays]" \
-                           #00ffff "revision ties, select and legs: [llength $::revision]"] {
+                           #c060ff "revision ties, select and legs: [llength $::revision]"] {
     gui::add_label $right $y $text "top left" $colour 11
     set y [expr {$y - 5}]
   }

@@ -42,8 +42,9 @@ def number(value, scale):
 
 
 def main():
-    if len(sys.argv) != 3:
-        raise SystemExit("usage: eco_report.py BASE_REPORT.json ECO_REPORT.json")
+    if len(sys.argv) not in (3, 5):
+        raise SystemExit("usage: eco_report.py BASE_REPORT.json ECO_REPORT.json [BASE_LABEL ECO_LABEL]")
+    labels = sys.argv[3:5] or ["Release 1.0", "Release 1.1"]
     _, before = figures(sys.argv[1])
     report, after = figures(sys.argv[2])
     missing = [name for name, *_ in ROWS if name not in before or name not in after]
@@ -51,7 +52,7 @@ def main():
     if missing:
         raise SystemExit(f"figures missing: {', '.join(missing)}")
     print(".. list-table::\n   :header-rows: 1\n")
-    print("   * - Figure\n     - Release 1.0\n     - Release 1.1\n     - Change")
+    print(f"   * - Figure\n     - {labels[0]}\n     - {labels[1]}\n     - Change")
     for name, label, unit, scale in ROWS:
         unit_text = f" ({unit})" if unit else ""
         change = after[name] - before[name]
