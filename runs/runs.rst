@@ -130,6 +130,15 @@ Runs
      - 0
      - 0
      - 9,695
+   * - 13 (13_release_1_2_spares.rst)
+     - 30e29dd
+     - release 1.2: spare stage on the release 1.1 layout, whole sign-off with --record, SIGNOFF PASS
+     - +34.0 ps
+     - 0
+     - +4.4 ps
+     - 0
+     - 0
+     - 9,803
 
 WNS is setup at SS and hold at FF, from sign-off's own extraction where the run reached it. Cell area is
 sign-off's, without fill, decap and taps.
