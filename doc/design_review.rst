@@ -175,3 +175,89 @@ E1 to E4 are findings on release 1.0 and its records, and E5 to E7 on the change
        patched netlist against the new one on other values before placement, and sign-off's equivalence
        proof of the final layout.
      - tests/patch_check_bad.sh, sign-off ``equiv`` and ``rtl``, ``make check-equivalence``
+
+Release 1.2 spare cells and revision
+------------------------------------
+
+The plan of release 1.2 was worked through at its limits and against its budgets. Rows S1 to S4 are its
+findings. Rows V1 to V4 are findings on release 1.1 and its records.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - Raising the ID from 02 to 03 through the release 1.1 patch stage changes ``rsp_read_data[0]`` alone. Bits
+       7:1 keep the read multiplexer with the constants folded in, bit 0's leg can match a base net, and the
+       unused tie partner is never placed. ``equiv`` and ``rtl`` pass, and the 0x04 trial then finds no tie net
+       on bits 1 and 2.
+     - high
+     - The spare stage places the 16 tie cells itself and rebuilds all eight read legs from their own tie nets,
+       with no matching. The 0x04 metal-only trial runs before the release.
+     - ``make check-revision`` (each bit's own tie cell, partner beside it), tests/revision_check_bad.sh (a
+       folded bit 1 fails), the trial's sign-off with ``base_layers`` (run 14)
+   * - S2
+     - About 106 spare flops with their clocks on a TIELO net. The timer reports each as an unclocked register
+       in both modes and sign-off's ``constrained`` fails. A later fix would also have to hang the flop on a
+       leaf with no chance of a hold buffer, and four new sinks on a port register's leaf moved a port's hold
+       by 6.9 ps in run 10.
+     - high
+     - Each spare flop hangs on the nearest ungated ``clk`` leaf that clocks no port register, at most four a
+       leaf, with its data input tied, and hold is repaired in the spare stage. The new sinks are listed under
+       ``[frozen]`` except.
+     - Sign-off of the 1.2 layout (``constrained``, hold at FF in both modes, ``frozen``), idle ratio against
+       release 1.1's (``make check-idle-ratio``)
+   * - S3
+     - Spare scan flops outside the chains: the scan trace finds 9,783 scan flops against 9,677 in the chains,
+       and a fix that later stitches one in must move its scan enable and change the chain list with no hold
+       repair on the new link.
+     - high
+     - The spare flops join the chain of their strip in the spare stage, with their scan enable on the
+       scan-enable tree and the shift links repaired for hold; the chain list is rewritten.
+     - ``make check-scan-shift`` with the new chain lengths, sign-off's hold at FF in shift mode
+   * - S4
+     - On a 20 um grid the centre of a square is 20 um of wire from all four points, before a cluster's spread
+       and legalization. Beside the alpha SRAMs' halo a site is 22.2 um of wire from the nearest points.
+     - medium
+     - The bound is 20 um in a straight line and 25 um of wire, the grid is planned 3 um inside it, and one
+       cluster is added at each SRAM corner that the grid leaves outside.
+     - ``make check-spare-coverage`` on the final layout, tests/spare_coverage_bad.sh (one cluster removed)
+   * - V1
+     - A surviving mutant of the second draw, bit 19 of a carry in the inverse multiplier's estimate tree, gives
+       a wrong product only where the quotient estimate was already exact, a product 4kp - j with one small
+       operand, and no bench run reaches one.
+     - medium
+     - The ``inverse_carry`` run steers the last two points of each batch so that the inverse unit multiplies
+       4 by p - 1 and 7 by 1150437669.
+     - ``inverse_carry`` fails on the mutant and passes on the design; the second draw catches 25 of 30 (bar 26)
+       and 20 of 20 in control
+   * - V2
+     - Five survivors of the second draw and the odd-limb select survivor of the first were called invisible at
+       the ports by reasoning alone.
+     - medium
+     - Each is given to the equivalence checker, the mutated RTL against the design's netlist at every output
+       and SRAM input. One is proved equal in functional use, two are not equivalent but allowed by the
+       specification, and three get no answer and stay listed as unproved survivors.
+     - ``make mutant-proofs`` (fails on the three unproved), doc/plan.rst, section Verification
+   * - V3
+     - The flow's shift scenes hold ``scan_en`` at 1, so the flops behind the 136 clock gates were said to have
+       no clock there, and the flow to neither repair nor report their scan links.
+     - medium
+     - Measured: the router's timer passes the clock through a gate with its test enable at 1, and every scan
+       input has a shift path at both corners (9,677 of 9,677 in release 1.1). The premise held only for the
+       open timer of the own checks. The spare and metal-only stages leave ``scan_en`` free so that its own
+       paths are repaired too, and ``make correlate`` compares the flow with sign-off in shift mode.
+     - ``make correlate`` (scan links counted, shift figures against sign-off's), tests/correlation_bad.sh
+   * - V4
+     - The ``[frozen]`` except list of release 1.1 types out 176 gate names that the patch stage also writes, so
+       the two can drift apart.
+     - low
+     - ``make check-frozen-except`` compares each configuration's list with its stage's summary: release 1.1's
+       with patch.json, release 1.2's with spare.json, which flow/spare.tcl generates.
+     - tests/frozen_except_bad.sh (a dropped and an extra entry fail), in ``make eco-checks`` and
+       ``make spare-checks``

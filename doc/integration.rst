@@ -4,8 +4,32 @@ Integration notes
 Hornsea-DQC is handed to chip integration as a flat ASAP7 hard macro with its own clock trees and power grid.
 These notes give what the chip must provide and what it gets. Port behaviour is in doc/interface.rst. Figures
 are from the layout of release 1.0 (run 08 in runs/, layout of commit a84fb09, signed off) unless the text names
-another run; release 1.1 (run 10) changes only those that its section below gives. SRAM timing and power rest on
+another run; releases 1.1 (run 10) and 1.2 (run 13) change only those that their sections below give. SRAM timing and power rest on
 the kit's typical-only SRAM models, so every figure that depends on them is an estimate.
+
+Release 1.2
+-----------
+
+Release 1.2 adds spare cells to the release 1.1 layout and reads the ID's revision from tie cells, so a chip that
+integrated release 1.1 keeps its floorplan, pin connections, power feed and the abstract LEF, which is byte for
+byte that of releases 1.0 and 1.1. It takes the new GDS, netlist, SPEF, constraints and timing views.
+
+- Software: ID reads 0x44514303. Software tells the releases apart by ID bits 7:0 (01, 02 or 03).
+- Test: the 106 spare flops joined the chains of their strips, two at a time: chains 0 to 6 hold 1,378, 1,391,
+  1,404, 1,383, 1,366, 1,391 and 1,383 flops, and chain 7 still 87. Each chain's count of inverting flops stays
+  even, as before.
+- Timing: sign-off run 13 passes with setup +34.0 ps at SS and hold +4.4 ps at FF. The view port figures are given
+  against release 1.1's in the release notes (Views).
+- Power: sign-off reads 73.1 mW on the workload, and the static drop is 2.45% (17.1 mV). The idle ratio is 10.59% against 9.48% in release 1.1: the
+  clocked spare flops and their clock buffers add 0.33 mW when the block idles.
+
+A later metal-only revision of the block (a fix made by rewiring spare cells, as the 0x04 trial did) keeps every
+cell and fill in place and changes wiring on M1 to M7 only. For the chip that means:
+
+- the abstract LEF and the pins are unchanged, so the floorplan and the top's routing stand;
+- the GDS, netlist, SPEF, timing views and constraints are new and must be taken together, and the chip's flat
+  timing and the block's views are rechecked, since rewired nets move arrivals;
+- the ID's revision byte changes (0x04 and on), and the mask change is limited to the metal and via layers.
 
 Release 1.1
 -----------
@@ -309,7 +333,8 @@ Test
    * - 0 to 6
      - ``scan_in[i]``, ``scan_out[i]``
      - ``clk``
-     - 1,366 or 1,367 each; chain 2 has 1,390 from release 1.1
+     - 1,366 or 1,367 each in release 1.0; chain 2 has 1,390 from release 1.1; 1,366 to 1,404 in release 1.2
+       (section Release 1.2)
    * - 7
      - ``scan_in[7]``, ``scan_out[7]``
      - ``pclk``

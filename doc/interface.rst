@@ -166,7 +166,7 @@ Register map
    * - 0x000
      - ID
      - RO
-     - 0x44514302
+     - 0x44514303
      - identification; bits 7:0 give the revision
    * - 0x004
      - CTRL
@@ -247,8 +247,11 @@ before. The count stops at 2^24 - 1. An accepted START and ``rst_n`` clear it, a
 until the next START. A read while BUSY returns the count of one cycle between the access's request and its
 response, never bits of two counts.
 
-ID gives the layout's revision in bits 7:0. Revision 01 is release 1.0, which has no STALL_CYCLES, and revision
-02 is release 1.1. On revision 01 an access to 0x040 is refused.
+ID gives the layout's revision in bits 7:0. Revision 01 is release 1.0, which has no STALL_CYCLES, revision 02 is
+release 1.1, and revision 03 is release 1.2. On revision 01 an access to 0x040 is refused. Bits 31:8 are fixed
+(0x445143). From revision 03 the revision byte is set by wiring: each bit is read from one of two tie cells, so a
+metal-only revision of the layout changes it, and a later revision may differ from release 1.2 in the byte alone.
+Software should read the whole byte and compare it for equality, not for a range.
 
 Requests that meet
 ~~~~~~~~~~~~~~~~~~

@@ -606,12 +606,19 @@ estimated wires. In run 08 it lifted eight SRAM inputs. Its inputs are the route
 constraints, the router's settings and the extraction rules, and each is stamped, so that one commit gives one
 layout whatever the build folder holds.
 
-The flow's shift-mode scenes hold ``scan_en`` at 1 by case analysis. The timer then passes no rising edge through
-a kit clock gate, whose test enable is 1, so the flops behind the 136 gates have no clock in the flow's shift
-scenes, and their scan links are neither repaired nor reported there. Sign-off times them, and passes shift mode
-with +5.3 ps of hold at FF in release 1.0 and +5.8 ps in release 1.1, so the gap is one of the flow's
-figures, not of the layout. The stall check and the clock report leave ``scan_en`` free in shift mode for that
-reason (doc/design_review.rst, E1).
+The flow's shift-mode scenes hold ``scan_en`` at 1 by case analysis, as sign-off does. The router's timer passes
+the clock through a kit clock gate whose test enable is 1, so every scan input has a shift path at both corners:
+9,677 of 9,677 in release 1.1, 8,914 of them behind the 136 clock gates, counted by ``make correlate``, which
+fails if one has none. An earlier note said that these links were untimed in the flow; that holds only for the
+open timer that runs the project's own checks, which passes no rising edge through such a gate, so the stall
+check and the clock report leave ``scan_en`` free in shift mode (doc/design_review.rst, E1). The spare and
+metal-only stages leave ``scan_en`` free in their shift scenes as well, so that the scan enable's own paths are
+timed and repaired there too. ``make correlate`` compares the flow's reading with sign-off's in both modes: on
+release 1.1 shift setup agrees within 12.1 ps against a bound of 200 ps, and hold misses the 3 ps bound by
+0.06 ps in both modes at ``u_quotient.head[20]``, an end fed from an input port. The two timers agree on that
+path, and the difference is in the port budget's reference: the flow's constraints take the clock pin of
+``u_combiner.u_multiplier_high.full_low[0]`` as the reference of the port delays, and sign-off at FF takes that of
+``u_ingress.head[98]``, whose clock arrives 3.9 ps later. That miss is open.
 
 RTL freeze
 ----------
@@ -665,11 +672,108 @@ extraction), and the new paths have 115 ps of setup and 35 ps of hold. No base c
 needed no spare cells for this change. A larger change could: the stage stops when legalizing would move a base
 cell, and the next layout would then need spare cells or free rows near the register file.
 
+Release 1.2 spare cells and revision
+------------------------------------
+
+Release 1.2 changes no function but the ID, which reads 0x44514303. Its job is to make the next fixes
+metal-only. Release 1.1 showed that a change to the logic reopens the whole mask set while the base holds no spare
+cells, and that the ID's revision byte is folded into the read multiplexer, so no wiring edit can change it. The
+spare stage therefore adds spare clusters and a revision byte read from tie cells to the routed layout of release
+1.1, with every base cell locked, and routes only the nets that they touch. Timing, drop and the abstract stay
+those of a signed-off layout.
+
+Fix classes and the cluster
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The block's registers are 9,685 flops behind 136 clock gates, almost all of them data pipelines whose errors
+would be arithmetic and need a new RTL freeze. What a metal fix can mend is the control around them, and we
+expect five classes there:
+
+- a state bit of a sequencer, scheduler or the stall controller, or a qualified transition: one flop and one or
+  two gates;
+- a counter bit (ROWS_IN, QUOTIENTS_OUT, STALL_CYCLES or a frame counter) that must wrap, saturate or reset
+  differently: one flop, an XOR for the sum and a NAND or NOR for the carry;
+- a decode of the register map or of a frame phase: NAND2 and NOR2, and an AOI22 to join two compares;
+- an enable, of a register group or of one of the 136 clock gates: a clock gate of the block's own type for a new
+  gated group, or a NAND2 and an inverter into an existing enable;
+- a multiplexer leg in the register read path or in the stall logic: an AOI22 or OAI22 and an inverter, as the
+  revision legs below are built.
+
+A cluster must hold the largest single fix of any class with no other cluster's help: two state bits, or a counter
+bit with its enable, and a leg. It therefore holds two scan flops (SDFHx1, the block's most used flop), one clock
+gate (ICGx2, the block's own), NAND2, NOR2, AOI22, OAI22, XOR2, two inverters (the leg and a polarity fix), a buffer
+for a net that the fix makes long, and its own TIELO and TIEHI: 13 cells and 1.88 um2. Every cell is LVT, the
+threshold voltage of 96% of the block's cells.
+
+Grid and count
+~~~~~~~~~~~~~~
+
+The bound is that every standard-cell site lies within 20 um in a straight line and 25 um of Manhattan wire of a
+spare flop and of a spare gate of each kind. On a rectangular grid the worst site is the centre of a grid cell,
+half the sum of the two pitches from the corners in wire, so the wire bound decides. A kind sits up to about 2 um
+from its cluster's centre, and legalization moves a cell up to about 1 um, so the grid is planned to 17 um
+straight and 22 um of wire from a cluster centre. The core (119.07 x 240.30 um) divides into 6 x 12 cells of
+19.85 x 20.02 um, whose centres are 19.9 um of wire apart from the corners. Of the 72 points, 23 fall on an
+SRAM or its halo and are dropped, and flow/spare_grid.py then adds one cluster at a time at the worst site until
+every site meets the planning bounds; the SRAM edges needed 4 more. That gives 53 clusters, 689 cells and 99.7
+um2, with the channels between the SRAMs covered by the grid's own points. On the final layout the worst site is
+16.6 um in a straight line and 23.3 um of wire from its nearest spare of some kind (``make check-spare-coverage``).
+
+Ties, clock, reset and scan
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every input of a spare gate is tied to its cluster's TIELO, and every output is open. A fix takes its constants
+from the same cluster's two ties, so no tie net runs far.
+
+A spare flop is a live member of the scan design, so that a later fix rewires only its data input and its loads,
+and the clock, scan and hold work is already signed off:
+
+- its clock pin hangs on the nearest leaf of the ungated ``clk`` tree that clocks no port register, at most four a
+  leaf. Of the 40 ungated leaves that clock flops, 11 clock a register that a stream port reaches through logic
+  alone, whose budget a new sink could move, and the 106 flops share the other 29 (27 used);
+- its data input is tied low, so it holds 0 from the first clock. It has no reset: the SDFH has no reset pin, and
+  a fix that needs one builds it into the data input from the synchronized reset, as synthesis does for the
+  block's own registers;
+- it joins the scan chain of the strip that holds its cluster, both flops of a cluster as one run at the link that
+  lengthens least, so that each chain's count of inverting flops stays even. Its scan enable comes from the nearest
+  leaf of the scan-enable tree, at most four a leaf. The chains now hold 1,366 to 1,404 flops and 87 in ``pclk``;
+  chain 4's strip (x = 72 to 87 um) holds no cluster;
+- the shift links are judged on extracted wires in the stage itself, and each end under the 5 ps hold margin gets
+  a delay cell in front of its pin: 29 cells in three rounds, 19 of them on a spare flop's scan input and 10 on
+  that of the base flop after it.
+
+The clocked spares cost clock power in every cycle, which the idle ratio must absorb (below).
+
+Revision
+~~~~~~~~
+
+The ID's revision byte comes from dqc_revision, a wrapper of tie cells: for each bit a TIEHI and a TIELO side by
+side, and the bit takes one of the two. The spare stage itself places the 16 tie cells beside the response
+registers and rebuilds each bit's read leg from its own tie net, since the release 1.1 patch stage would copy only
+the fan-in of registers whose next state differs, and from 02 to 03 that is bit 0 alone, whose leg it could even
+match to a base net. Each leg is an AO22 in front of ``u_regfile.rsp_read_data[i]``: the tie while the core takes a
+read of address 0x000, the base cone otherwise. The select is built from the registers that the RTL's decode reads
+(the synchronized request, armed, no write, and the twelve address bits at 0) and shared by the eight legs; the
+tie nets are not. The base cone still reads revision 02 for those bits, folded into its gates, and the leg
+overrides it. A metal-only revision moves a leg's B1 pin to the other cell of its pair. ``make check-revision``
+shows each of the eight bits reading its own tie cell, with its partner at most 0.56 um away, and
+tests/revision_check_bad.sh sees it fail on a layout whose bit 1 is folded.
+
+Metal-only ECO stage
+~~~~~~~~~~~~~~~~~~~~
+
+flow/metal.tcl takes a list of net edits (eco/revision_04.edits), each of which moves an input pin of a cell in
+the layout, spares included, onto the net of an output pin. A driver whose output is open gets a net of its own,
+and a net that keeps only its driver is removed, so that the output is open again. Only the touched nets are
+routed again; no cell and no fill moves, and the stage stops if one does. The next functional fix uses the same
+stage, with a patch in eco/ for its RTL and bench. Before release 1.2 was released, the stage raised the revision
+to 0x04 on its layout as a trial, recorded in runs/ and not released.
+
 Verification
 ------------
 
 The top-level bench (tb/hornsea_dqc_tb.sv) takes its expected values from the reference model
-(model/dqc_model_pkg.sv) and observes only the ports. Its ten runs are listed in design.json; together they take
+(model/dqc_model_pkg.sv) and observes only the ports. Its ten runs (eleven from release 1.2) are listed in design.json; together they take
 about 20 s in the simulator (22 s with the release 1.1 checks). From release 1.1 the bench keeps its own count of
 frozen cycles from the ports and checks STALL_CYCLES at the end of every pass, after DONE and after START, for
 reads while BUSY, at 0 in the runs without backpressure, and after a core reset, and it checks that 0x040 refuses
@@ -707,11 +811,57 @@ tests after the release, and the bench now catches 24 of 30 and 20 of 20 of that
 - a port reset synchronizer without reset leaves the stream handshakes open after ``rst_n`` falls, which every
   core reset now checks before the next ``clk`` edge.
 
-Five change nothing that the specification lets a user see: the port reset's bypass, which acts only with
-``test_mode`` at 1; an early load of the batch inverter's chain register during a freeze, which reloads the same
-value six live cycles before any reader; the quotient parity tag of the operand pre-sum, which no reader of a
-quotient result compares; the frame counter's rest while idle, a power feature that delays the end of a pass by
-about 10 ns; and a partial-quotient TREADY that drops for one cycle after each beat, which AXI4-Stream allows.
-The sixth, bit 19 of a carry in the inverse multiplier's estimate tree, gives a wrong product only for about one
-in 2^16 operands, and no test reaches it yet: a directed test needs batch points chosen from the inverse unit's
-sequence of operations.
+The sixth, bit 19 of a carry in the inverse multiplier's estimate tree held at 1, adds 2^20 to the carry-save
+sum of the quotient estimate whenever that carry would be 0. The estimate then rises by one where the low 35 bits
+of the sum lie within 2^20 of a carry, and the product is wrong only where the estimate was already exact. That
+takes a product a b = 4kp - j with 1 <= j <= 4k and k at most 13,617, so one operand must be small. An earlier
+note put this at one operand pair in 2^16; none of 400,000 random pairs gives one. From release 1.2 the
+``inverse_carry`` run picks the last two points of each batch so that limb 0 of P_254 and P_255, which the
+inverse unit multiplies in its fourth instruction, are 4 and p - 1 in batch 0 (4p - 4) and 7 and 1150437669 in
+batch 1 (4p - 1). It fails on the mutant and passes on the design. With it the bench catches 25 of 30 of the second
+draw and 20 of 20 in control, one under the bar of 26 over all modules.
+
+The five others, and the odd take of the inverse's DONE state from the first draw (the odd-limb select that run 08
+set aside), were given to the equivalence checker (``make mutant-proofs``). Each mutant is a patch in
+tests/cases/mutants/ on the sources of release 1.1. The checker compares the patched RTL with the synthesized
+netlist of release 1.1 at every output port and every SRAM input pin, from a reset of both domains, with registers
+left free and ``test_mode`` and ``scan_en`` at 0 as in functional use. The same job first proves the netlist equal
+to the unpatched RTL, and each proof gets 900 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor
+     - Checker
+     - Result
+   * - port reset bypass, acting only with ``test_mode`` at 1 (second draw)
+     - equivalent
+     - proved invisible in functional use
+   * - early load of the batch inverter's even chain register during a freeze (second draw)
+     - no answer at 900 s and at 2,400 s
+     - unproved
+   * - quotient parity tag of the operand pre-sum held at 1 (second draw)
+     - no answer at 900 s and at 2,400 s
+     - unproved
+   * - odd take in the inverse's DONE state inverted (first draw)
+     - no answer at 900 s and at 2,400 s
+     - unproved
+   * - frame counter that never rests (second draw)
+     - not equivalent: a point SRAM's address differs 4 cycles after reset
+     - allowed by the specification
+   * - partial-quotient TREADY that drops after each beat (second draw)
+     - no answer at 2,400 s; not equivalent in simulation
+     - allowed by the specification
+
+- The frame counter that never rests moves a point SRAM's address while the SRAM is idle, and the last quotient of
+  a pass leaves 10 cycles later. The interface specification sets only the steady-state rate of max(2C, 12) cycles
+  a row (section Throughput and backpressure), which the mutant keeps, so no test should fail it. It costs idle
+  power.
+- The TREADY drop shows on ``s_axis_pq_tready``, and no beat is lost or taken twice. The interface specification
+  says only when beats are accepted (section Partial-quotient stream), and an AXI4-Stream receiver may lower TREADY
+  in any cycle, so no test should fail it either.
+- The three unproved mutants stay listed as survivors. By reasoning, the early chain load reloads the value that
+  the register takes after the freeze, the parity tag reaches only the result tag of t values, which no store
+  reads, and the odd take only shortens DONE. None of this is a proof. The even chain register also drives the
+  prefix SRAMs' write data, so a proof at the SRAM pins may fail during a freeze even where no port shows it.
+  ``make mutant-proofs`` fails on these three until the checker decides.

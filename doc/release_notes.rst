@@ -16,9 +16,202 @@ Release notes
      - 8ea6ff6
      - ECO on the layout of 1.0, built by commit c77d6a3
      - 10, and 11 from a clean clone with ``--release``
+   * - 1.2
+     - RELEASE12
+     - spare stage on the layout of 1.1, built by commit 30e29dd
+     - 13, and 15 with ``--release`` and from a clean clone
 
 Each release is named by its commit. Release 1.0 was tagged ``v1.0`` only where it was made, and the landed
 history has no tag.
+
+Release 1.2
+-----------
+
+Release 1.2 is release 1.1 with spare cells and a revision byte that wiring sets. Its function is that of release
+1.1 except the ID. Its pins, outline, abstract, power grid and port budgets are those of release 1.1, and every
+cell of release 1.1 stands where it stood.
+
+Change
+~~~~~~
+
+- ID reads 0x44514303. Bits 7:0 are the revision, and each of its bits is read from one of a pair of tie cells, so
+  that a metal-only revision changes it (doc/interface.rst, Register map).
+- No port, other register or stream timing changes.
+- The bench gains the ``inverse_carry`` run, which reaches a mutant of the inverse multiplier that no other run
+  did.
+
+The RTL change is the wrapper rtl/dqc_revision.sv and its use in the register file, in eco/revision.patch, which
+make applies after eco/stall_cycles.patch and eco/bench_inverse_carry.patch to a copy of the sources. A fault patch
+that wires revision bit 2 to the wrong tie fails the bench.
+
+Spares
+~~~~~~
+
+The spare stage (flow/spare.tcl) reads the final database of release 1.1, which make rebuilds from the committed
+files, and adds with every base cell locked:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - spare clusters
+     - 53, on a grid of 19.85 x 20.02 um over the rows, 4 of them at SRAM corners
+   * - a cluster
+     - 2 SDFHx1, ICGx2, NAND2, NOR2, AOI22, OAI22, XOR2, 2 INV, BUF, TIELO, TIEHI (13 cells, LVT)
+   * - spare cells
+     - 762 with their ties, 25 clock buffers and 48 delay cells: 1.16% of the placed cells and 1.08% of cell
+       area; 59.25% final utilization
+   * - worst site to each kind of spare
+     - 16.6 um in a straight line, 23.3 um of wire (bounds 20 and 25)
+   * - spare flop clocks
+     - 56 flops on ungated ``clk`` leaves that clock no port register, and 50 behind 25 cluster clock buffers fed
+       from such leaves; 23 leaves in all, at most four new loads each
+   * - scan
+     - both flops of a cluster in the chain of its strip; chains of 1,378, 1,391, 1,404, 1,383, 1,366, 1,391 and
+       1,383 flops in ``clk`` and 87 in ``pclk``
+   * - hold repair
+     - 48 delay cells on scan links, in one round
+   * - revision
+     - 16 tie cells, 8 AO22 read legs and a 6-cell select beside the response registers
+   * - nets rerouted (sign-off's frozen check)
+     - 528
+   * - layers with changed shapes
+     - M1 to M7 and V1 to V6 (signal wiring only)
+   * - layers unchanged
+     - M8, M9, V7, V8, and every power and ground shape on every layer
+   * - base cells moved, resized or removed
+     - 0
+
+Release 1.1 is sign-off run 10, release 1.2 run 13 (``scripts/eco_report.py``). Leakage at SS is the project's
+own figure (``make spare-leakage``): 1.88 mW in both releases, 1.03 mW of it the SRAMs' typical view. The idle
+ratio (``make check-idle-ratio``) is 10.59% against 9.48%, since the spare flops and their clock buffers are
+clocked in every cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1
+     - Release 1.2
+     - Change
+   * - setup, func, SS (ps)
+     - 37.89
+     - 34.04
+     - -3.85
+   * - hold, func, FF (ps)
+     - 5.79
+     - 4.42
+     - -1.38
+   * - setup, shift, SS (ps)
+     - 5,522
+     - 5,521
+     - -1.30
+   * - hold, shift, FF (ps)
+     - 5.79
+     - 4.42
+     - -1.38
+   * - IR drop, worst rail (%)
+     - 2.44
+     - 2.45
+     - +0.00
+   * - IR drop, worst rail (mV)
+     - 17.10
+     - 17.13
+     - +0.03
+   * - power, workload (mW)
+     - 72.74
+     - 73.08
+     - +0.34
+   * - leakage, TT (mW)
+     - 1.13
+     - 1.13
+     - +0.00
+   * - placed cells
+     - 64,939
+     - 65,731
+     - +792
+   * - cell area (um2)
+     - 9,695
+     - 9,803
+     - +107.72
+   * - utilization (%)
+     - 58.88
+     - 59.25
+     - +0.38
+   * - wire length (um)
+     - 429,739
+     - 432,644
+     - +2,905
+   * - vias
+     - 640,494
+     - 644,955
+     - +4,461
+   * - registers
+     - 9,685
+     - 9,685
+     - +0
+   * - cycles a row
+     - 12
+     - 12
+     - +0
+   * - die area (um2)
+     - 29,393
+     - 29,393
+     - +0
+
+Frozen check of run 13: cells_added 731, cells_removed 0, cells_resized 0, cells_moved 0, nets_rerouted 528; verdict PASS.
+
+Metal-only trial
+~~~~~~~~~~~~~~~~
+
+The metal-only stage (flow/metal.tcl) takes the net edits of eco/revision_04.edits, three reconnected read legs,
+and routes only the three nets that they touch. Sign-off holds the result to the release 1.2 DEF with
+``base_layers`` and proves it against the RTL with ID 0x44514304 (run 14). The trial is recorded and not
+released: the next fix uses the same stage.
+
+Views
+~~~~~
+
+The abstract LEF is byte for byte that of releases 1.0 and 1.1, so its pins and obstructions are unchanged.
+``make spare-handoff-check`` passes (the abstract against the routed pins, and each view no better than the block),
+and against the views of release 1.1 (run 10) every port figure moves by at most 2.2 ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Port group
+     - Figure
+     - Release 1.1 (ps)
+     - Release 1.2 (ps)
+   * - FF
+     - ``pwdata``
+     - setup
+     - 5,984.9
+     - 5,982.8
+   * - SS
+     - ``prdata``
+     - clock to output
+     - 447.4
+     - 447.9
+   * - SS
+     - ``s_axis_pq_tvalid``
+     - setup
+     - 268.8
+     - 268.3
+   * - SS
+     - ``m_axis_q_tvalid``
+     - clock to output
+     - 472.8
+     - 473.2
+   * - SS
+     - ``s_axis_row_tready``
+     - clock to output
+     - 426.1
+     - 426.5
+
+The whole table is runs/13/view_compare.tsv.
 
 Release 1.1
 -----------
