@@ -17,7 +17,7 @@ Release notes
      - ECO on the layout of 1.0, built by commit c77d6a3
      - 10, and 11 from a clean clone with ``--release``
    * - 1.2
-     - RELEASE12
+     - the commit that run 15 names
      - spare stage on the layout of 1.1, built by commit 30e29dd
      - 13, and 15 with ``--release`` and from a clean clone
 
