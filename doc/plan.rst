@@ -614,8 +614,10 @@ open timer that runs the project's own checks, which passes no rising edge throu
 check and the clock report leave ``scan_en`` free in shift mode (doc/design_review.rst, E1). The spare and
 metal-only stages leave ``scan_en`` free in their shift scenes as well, so that the scan enable's own paths are
 timed and repaired there too. ``make correlate`` compares the flow's reading with sign-off's in both modes: on
-release 1.1 shift setup agrees within 12.1 ps against a bound of 200 ps, and hold misses the 3 ps bound by
-0.06 ps in both modes at ``u_quotient.head[20]``, an end fed from an input port. The two timers agree on that
+release 1.2 (run 13) it passes in both modes, with all 9,783 scan inputs timed: setup within 12.1 ps of sign-off
+at any of the worst ends (bound 18.9 ps) and 11.3 ps in shift mode (bound 200 ps), hold within 1.6 ps (bound 3
+ps). On release 1.1 hold misses the 3 ps bound by 0.06 ps in both modes at ``u_quotient.head[20]``, an end fed
+from an input port. The two timers agree on that
 path, and the difference is in the port budget's reference: the flow's constraints take the clock pin of
 ``u_combiner.u_multiplier_high.full_low[0]`` as the reference of the port delays, and sign-off at FF takes that of
 ``u_ingress.head[98]``, whose clock arrives 3.9 ps later. That miss is open.

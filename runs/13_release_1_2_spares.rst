@@ -135,6 +135,10 @@ The bad-input tests of the three new checks fail their checks on this layout: a 
 value (tests/revision_check_bad.sh), the cluster nearest the lower-left corner removed (worst site 30.5 um,
 tests/spare_coverage_bad.sh), and a dropped and an extra except entry (tests/frozen_except_bad.sh).
 
+``make correlate`` on this layout and run (13/correlation.txt) passes in both modes: the flow reads setup at SS
+8.6 ps and hold at FF 1.7 ps worse than sign-off, every one of the 9,783 scan inputs has a shift path at both
+corners, and the worst ends agree within 12.1 ps of setup and 1.6 ps of hold.
+
 Views
 -----
 

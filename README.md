@@ -130,9 +130,9 @@ Open:
 - The bench's stall sweep reaches all frame phases only in its paced part, by a port-level estimate.
 - The router's extraction reads hold at the SRAM inputs up to 3.6 ps better than sign-off's. The flow counts a
   3 ps offset there instead of removing the cause (doc/plan.rst, section Timing closure).
-- `make correlate` on release 1.1 misses its 3 ps hold bound by 0.06 ps at an end fed from an input port: the
-  flow's port budgets take another reference clock pin than sign-off's at FF (doc/plan.rst, section Timing
-  closure).
+- `make correlate` passes on release 1.2 in both modes, but on release 1.1 it misses its 3 ps hold bound by
+  0.06 ps at an end fed from an input port: the flow's port budgets take another reference clock pin than
+  sign-off's at FF (doc/plan.rst, section Timing closure).
 - The release 1.1 patch is found by simulation of both netlists, and the spare stage checks its result the same
   way before routing. Sign-off's equivalence proof, not the simulation, judges each layout.
 - The spare clusters in the channels between the SRAMs hang on leaves up to 148 um away through a clock buffer of
