@@ -34,7 +34,8 @@ trial-synth: $(METAL_DESIGN)
 METAL_INPUTS = $(SPARE_LAYOUT)/8_spare.odb $(METAL_EDITS) flow/metal.tcl flow/shift_scenes.tcl $(EXTRACTION_RULES) \
   $(BACKEND_SETUP)
 
-$(METAL_LAYOUT)/9_metal.inputs: spare-stage
+# The final stages of release 1.2 come first, since sign-off holds the trial to their DEF.
+$(METAL_LAYOUT)/9_metal.inputs: spare-final
 	$(call content_stamp,$(METAL_INPUTS))
 
 $(METAL_LAYOUT)/9_metal.odb: $(METAL_LAYOUT)/9_metal.inputs

@@ -55,7 +55,8 @@ SPARE_INPUTS = $(ECO_LAYOUT)/7_patch.odb $(ECO_LAYOUT)/final.def $(ECO_LAYOUT)/s
   flow/spare.tcl flow/spare_grid.py flow/shift_scenes.tcl flow/patch_dump.tcl flow/patch_cones.py \
   flow/patch_settings.json $(EXTRACTION_RULES) $(BACKEND_SETUP)
 
-$(SPARE_LAYOUT)/8_spare.inputs: eco-patch spare-synth
+# The final stages of release 1.1 come first, since sign-off holds this layout to their DEF.
+$(SPARE_LAYOUT)/8_spare.inputs: eco-final spare-synth
 	$(call content_stamp,$(SPARE_INPUTS))
 
 $(SPARE_LAYOUT)/8_spare.odb: $(SPARE_LAYOUT)/8_spare.inputs
