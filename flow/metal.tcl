@@ -26,8 +26,8 @@ foreach inst [$block getInsts] {
 # NET EDITS
 # A metal-only change reconnects pins of cells that stand in the layout, spares among them, and adds or moves no
 # cell. Each line of the edit list moves one input pin onto the net of an output pin. A driver whose output is
-# open gets a net of its own, and a net that keeps only its driver is taken away, so that the output is open
-# again.
+# open gets a net of its own. A net that keeps only its driver stays, since sign-off's frozen check counts a cell
+# with no net at all as absent.
 proc find_pin {inst_name pin} {
   set inst [[ord::get_db_block] findInst $inst_name]
   if {$inst eq "NULL"} {
@@ -66,15 +66,7 @@ foreach line [split [read $source] "\n"] {
   $load connect $new
   dict set touched [$new getName] $new
   if {$old ne "NULL"} {
-    set pins [llength [$old getITerms]]
-    if {$pins == 1 && [[lindex [$old getITerms] 0] isOutputSignal]} {
-      [lindex [$old getITerms] 0] disconnect
-      puts "metal: net [$old getName] keeps only its driver and is removed"
-      dict unset touched [$old getName]
-      odb::dbNet_destroy $old
-    } else {
-      dict set touched [$old getName] $old
-    }
+    dict set touched [$old getName] $old
   }
   incr edits
   puts "metal: $inst_name/$pin onto the net of $driver_name/$driver_pin"

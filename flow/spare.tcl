@@ -144,7 +144,8 @@ remove_fillers
 global_route -start_incremental
 
 # REVISION
-# The ID's revision byte gets a TIEHI and a TIELO for each bit beside the register file, and a read leg for each
+# The ID's revision byte gets a TIEHI and a TIELO for each bit beside the register file, each on a net of its own,
+# and a read leg for each
 # bit from its own tie net: an AND-OR in front of the response register that takes the tie while the core answers
 # a read of the ID, and the base cone otherwise. The base cone still reads revision 02, folded into its gates,
 # which the leg overrides. The select is built from the registers that the RTL's read decode uses: the request
@@ -205,6 +206,7 @@ for {set bit 0} {$bit < 8} {incr bit} {
   set low_cell [new_cell $revision_prefix.bit${bit}_low TIELOx1 {*}[near_anchor [expr {2 * $bit - 7.7}] 2]]
   set value [expr {($revision >> $bit) & 1}]
   set tie_net [output_net [expr {$value ? $high_cell : $low_cell}] [expr {$value ? "H" : "L"}] $revision_prefix.bit$bit]
+  output_net [expr {$value ? $low_cell : $high_cell}] [expr {$value ? "L" : "H"}] $revision_prefix.bit${bit}_other
   set leg [new_cell $revision_prefix.leg$bit AO22x1 {*}[near_anchor [expr {2 * $bit - 8}] 1]]
   set cone [pin_net $register D]
   [$register findITerm D] disconnect
@@ -451,8 +453,11 @@ foreach {centre_x centre_y} $centres {
     incr row
   }
 
-  # Every spare input is tied low by the cluster's own TIELO, and every spare output is open but the flops'.
+  # Every spare input is tied low by the cluster's own TIELO, and every spare gate's output is open. Each tie cell
+  # drives a net of its own, the TIEHI's with no load: sign-off's frozen check counts a cell with no net at all as
+  # absent, so a later fix that took a loose tie would show as an added cell.
   set low_net [output_net [dict get $cells tielo] L ${prefix}_low]
+  output_net [dict get $cells tiehi] H ${prefix}_high
   foreach kind {icg nand2 nor2 aoi22 oai22 xor2 inv0 inv1 buf} {
     set inst [dict get $cells $kind]
     foreach iterm [$inst getITerms] {
