@@ -725,7 +725,9 @@ Ties, clock, reset and scan
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Every input of a spare gate is tied to its cluster's TIELO, and every output is open. A fix takes its constants
-from the same cluster's two ties, so no tie net runs far.
+from the same cluster's two ties, so no tie net runs far. Each tie cell drives a net of its own, the TIEHI's with
+no load, because sign-off's frozen check counts a cell with no net at all as absent: the first 0x04 trial, which
+connected three loose tie cells and left three others loose, showed 3 cells added and 3 removed.
 
 A spare flop is a live member of the scan design, so that a later fix rewires only its data input and its loads,
 and the clock, scan and hold work is already signed off:
@@ -757,7 +759,8 @@ match to a base net. Each leg is an AO22 in front of ``u_regfile.rsp_read_data[i
 read of address 0x000, the base cone otherwise. The select is built from the registers that the RTL's decode reads
 (the synchronized request, armed, no write, and the twelve address bits at 0) and shared by the eight legs; the
 tie nets are not. The base cone still reads revision 02 for those bits, folded into its gates, and the leg
-overrides it. A metal-only revision moves a leg's B1 pin to the other cell of its pair. ``make check-revision``
+overrides it. Both cells of a pair drive a net, the unused one with no load, and a metal-only revision moves a leg's B1 pin
+to the other cell's net. ``make check-revision``
 shows each of the eight bits reading its own tie cell, with its partner at most 0.56 um away, and
 tests/revision_check_bad.sh sees it fail on a layout whose bit 1 is folded.
 
@@ -766,7 +769,7 @@ Metal-only ECO stage
 
 flow/metal.tcl takes a list of net edits (eco/revision_04.edits), each of which moves an input pin of a cell in
 the layout, spares included, onto the net of an output pin. A driver whose output is open gets a net of its own,
-and a net that keeps only its driver is removed, so that the output is open again. Only the touched nets are
+and a net that keeps only its driver stays. Only the touched nets are
 routed again; no cell and no fill moves, and the stage stops if one does. The next functional fix uses the same
 stage, with a patch in eco/ for its RTL and bench. Before release 1.2 was released, the stage raised the revision
 to 0x04 on its layout as a trial, recorded in runs/ and not released.
