@@ -35,6 +35,24 @@ hornsea_dqc_eco,setup_slack_ns,0.03789
 hornsea_dqc_eco,synth_cells,58046
 hornsea_dqc_eco,timed_endpoints,40818
 hornsea_dqc_eco,wire_length_um,429739
+hornsea_dqc_rev04,bench_cycles_per_row,12
+hornsea_dqc_rev04,bench_idle_end_ns,6753.8
+hornsea_dqc_rev04,bench_idle_start_ns,2981.8
+hornsea_dqc_rev04,bench_load_end_ns,20417.4
+hornsea_dqc_rev04,bench_load_start_ns,11726.7
+hornsea_dqc_rev04,cell_area_um2,9802.64
+hornsea_dqc_rev04,core_area_um2,28612.5
+hornsea_dqc_rev04,die_area_um2,29393.4
+hornsea_dqc_rev04,excepted_endpoints,2848
+hornsea_dqc_rev04,exceptions,17
+hornsea_dqc_rev04,hold_slack_ns,0.004415
+hornsea_dqc_rev04,max_delays_ns,10.943
+hornsea_dqc_rev04,period_ns,0.943
+hornsea_dqc_rev04,power_mw,73.0827
+hornsea_dqc_rev04,setup_slack_ns,0.034035
+hornsea_dqc_rev04,synth_cells,58054
+hornsea_dqc_rev04,timed_endpoints,41030
+hornsea_dqc_rev04,wire_length_um,432644
 hornsea_dqc_spare,bench_cycles_per_row,12
 hornsea_dqc_spare,bench_idle_end_ns,6753.8
 hornsea_dqc_spare,bench_idle_start_ns,2981.8
