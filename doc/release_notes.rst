@@ -17,9 +17,9 @@ Release notes
      - ECO on the layout of 1.0, built by commit c77d6a3
      - 10, and 11 from a clean clone with ``--release``
    * - 1.2
-     - the commit that run 15 names
-     - spare stage on the layout of 1.1, built by commit 30e29dd
-     - 13, and 15 with ``--release`` and from a clean clone
+     - f4d88c2
+     - spare stage on the layout of 1.1, built by commit f4d88c2
+     - 13, and 15 from a clean clone with ``--release``
 
 Each release is named by its commit. Release 1.0 was tagged ``v1.0`` only where it was made, and the landed
 history has no tag.
@@ -161,6 +161,8 @@ clocked in every cycle.
      - +0
 
 Frozen check of run 13: cells_added 731, cells_removed 0, cells_resized 0, cells_moved 0, nets_rerouted 528; verdict PASS.
+The released layout (commit f4d88c2, run 15) gives each tie cell a net, which the frozen check then counts: 792
+cells added, 0 removed, resized or moved, 528 nets rerouted, and the same timing, drop and power as run 13.
 
 Metal-only trial
 ~~~~~~~~~~~~~~~~

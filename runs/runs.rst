@@ -139,6 +139,24 @@ Runs
      - 0
      - 0
      - 9,803
+   * - 14 (14_metal_only_trial.rst)
+     - f4d88c2
+     - metal-only trial, revision 0x04 by wiring alone on the release 1.2 layout, whole sign-off, SIGNOFF PASS, 0 cells added or moved
+     - +34.0 ps
+     - 0
+     - +4.4 ps
+     - 0
+     - 0
+     - 9,803
+   * - 15 (15_release_1_2.rst)
+     - f4d88c2
+     - release 1.2: make signoff from a clean clone, and signoff run --release, both SIGNOFF PASS
+     - +34.0 ps
+     - 0
+     - +4.4 ps
+     - 0
+     - 0
+     - 9,803
 
 WNS is setup at SS and hold at FF, from sign-off's own extraction where the run reached it. Cell area is
 sign-off's, without fill, decap and taps.

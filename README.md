@@ -17,7 +17,7 @@ release 1.2 added to the layout of release 1.1 (run 13). runs/layout.png shows t
 |---|---|---|---|---|
 | 1.0 | cf4a2b6 | commit a84fb09 | 08 (whole run), 09 (clean clone, --release) | first hand-off |
 | 1.1 | 8ea6ff6 | ECO of the 1.0 layout, commit c77d6a3 | 10 (whole run, --record), 11 (clean clone, --release) | STALL_CYCLES at 0x040, ID revision 02 |
-| 1.2 | the commit that run 15 names | spare stage on the 1.1 layout, commit 30e29dd | 13 (whole run, --record), 15 (--release, clean clone) | spare cells, ID revision 03 from tie cells |
+| 1.2 | f4d88c2 | spare stage on the 1.1 layout, commit f4d88c2 | 13 (whole run, --record), 15 (clean clone, --release) | spare cells, ID revision 03 from tie cells |
 
 Each release is named by its commit. Release 1.0 was also tagged `v1.0` where it was made, but the tag is not
 part of the landed history. Releases 1.0 and 1.1 stay buildable from their commits and from any later one: the
@@ -49,15 +49,16 @@ spare cells and revision; runs/13_release_1_2_spares.rst, runs/14_metal_only_tri
 
 ## Targets and results
 
-Release 1.2 figures are from run 13 (runs/13_release_1_2_spares.rst), the spare layout of commit 30e29dd, and
-release 1.1 figures from run 10. The stall, idle-power, spare and equivalence figures are from the project's own
+Release 1.2 figures are from runs 13 and 15 (runs/13_release_1_2_spares.rst, runs/15_release_1_2.rst): run 15 is
+`make signoff` from a clean clone of the release commit f4d88c2, whose layout differs from run 13's only in 61
+tie-cell nets with no load, and which gave the same figures. Release 1.1 figures are from run 10. The stall, idle-power, spare and equivalence figures are from the project's own
 checks on the same layouts. SRAM timing and power rest on the kit's typical-only SRAM models, so figures that
 depend on them are estimates.
 
-| Target | Specification | Release 1.2 (run 13) | Release 1.1 (run 10) |
+| Target | Specification | Release 1.2 (runs 13 and 15) | Release 1.1 (run 10) |
 |---|---|---|---|
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks, frozen, equiv, rtl and faults among them | SIGNOFF PASS, 30 checks |
-| Frozen against the release before | ports, pins, pin order, outline, placement, clock tree, M8, M9, V7, V8 | passes against release 1.1; 731 cells added, 0 removed, 0 resized, 0 moved, 528 nets rerouted | passes against release 1.0; 306 added, 176 removed |
+| Frozen against the release before | ports, pins, pin order, outline, placement, clock tree, M8, M9, V7, V8 | passes against release 1.1; 792 cells added, 0 removed, 0 resized, 0 moved, 528 nets rerouted (run 15) | passes against release 1.0; 306 added, 176 removed |
 | Core clock, SS 0.63 V 100 C, 5% OCV, 30 ps | 943 ps | setup slack +34.0 ps | +37.9 ps |
 | Hold, FF, 8 ps uncertainty | met | +4.4 ps | +5.8 ps |
 | Scan shift mode, 100 MHz | met | setup +5.52 ns, hold +4.4 ps | +5.52 ns, +5.8 ps |
@@ -67,7 +68,7 @@ depend on them are estimates.
 | Static IR drop per rail | at most 3% | 2.45% (17.1 mV) | 2.44% (17.1 mV) |
 | Power, workload, TT | | 73.08 mW; leakage 1.13 mW at TT, 1.88 mW at SS (SRAMs 1.03 mW of each, typical view) | 72.74 mW; 1.13 and 1.88 mW |
 | SLVT share | at most 35% of cells | 3.72% | 3.77% |
-| Outline | 2:1 at 54% start; die at most 29,400 um2 | 121.23 x 242.46 um (29,393 um2), 59.24% final | same, 58.88% final |
+| Outline | 2:1 at 54% start; die at most 29,400 um2 | 121.23 x 242.46 um (29,393 um2), 59.25% final | same, 58.88% final |
 | Cells | about 50,000 | 57,689 synthesized, 65,731 placed | 58,046 and 64,939 |
 | Spare cells | under 2% of cells and area, utilization under 60% | 53 clusters: 762 cells with their ties, 25 clock buffers and 48 delay cells, 1.16% of 65,731 placed cells and 1.08% of 9,803 um2; 59.25% final utilization | none |
 | Spare reach | every site within 20 um straight and 25 um of wire of each kind | 16.6 um and 23.3 um at the worst site | |
@@ -139,8 +140,9 @@ Open:
   their own. A fix there takes the clock as it is; its latency differs from the nearby gated logic's.
 
 `make ci` runs the bench, coverage and mutants of release 1.2 on its patched sources, and the flow through
-placement of the base. `make signoff` rebuilds every layout from the committed files and runs the whole sign-off
-of release 1.2 and its twelve own checks. Run 15 repeats both from a clean clone of the release commit.
+placement of the base. It passed all nine steps from a clean clone of commit 97d34c9, with an empty HOME, in 13.5
+minutes. `make signoff` from a clean clone of the release commit f4d88c2 rebuilt all three layouts, each final DEF
+byte for byte that of the main build, and passed the whole sign-off run and the twelve own checks (run 15).
 
 ## Use
 
