@@ -166,7 +166,7 @@ Register map
    * - 0x000
      - ID
      - RO
-     - 0x44514303
+     - 0x44514304
      - identification; bits 7:0 give the revision
    * - 0x004
      - CTRL
@@ -182,7 +182,8 @@ Register map
      - ERROR
      - RW1C
      - 0
-     - bit 0 ROW_RANGE, bit 1 ROW_TLAST, bit 2 PQ_RANGE, bit 3 PQ_TLAST, bit 4 CONFIG, bit 5 APB_RANGE
+     - bit 0 ROW_RANGE, bit 1 ROW_TLAST, bit 2 PQ_RANGE, bit 3 PQ_TLAST, bit 4 CONFIG, bit 5 APB_RANGE,
+       bit 6 ALPHA_ORDER
    * - 0x010
      - NUM_COLUMNS
      - RW
@@ -232,6 +233,18 @@ or limb 2 is staged, and the write of limb 1 (limb 3) stores the word j with the
 must therefore write limb 0 before limb 1 and limb 2 before limb 3 of each alpha_j. The staged value is the last
 limb 0 (limb 2) written, whatever its j. Only alpha_0 .. alpha_{C-1} are read by a pass.
 
+ERROR.ALPHA_ORDER reports a load that breaks this order. It is set when a write of limb 1 is accepted and no write
+of limb 0 has been accepted since the last accepted write of limb 1, or since ``rst_n`` if there was none. Limbs 3
+and 2 follow the same rule on their own. The word is still stored as above, and a pass still starts and runs on it.
+The flag does not compare the index j of the staged limb with that of the storing write. A load in descending
+address order therefore sets it at its first limb 3 and its first limb 1 only where nothing is staged from earlier
+writes, and each later word takes the limbs staged for the word above it without setting it again. Only accepted
+writes count, so a refused alpha write neither sets the flag nor changes what is staged.
+
+``rst_n`` clears ALPHA_ORDER and the record of staged limbs, so the first limb 1 or limb 3 written after a core
+reset sets the flag. The staged values themselves are undefined after ``rst_n``, like the SRAM words. ``presetn``
+alone changes neither the flag nor the record of staged limbs, because both are in the core domain.
+
 Writing START with 1 starts a pass when NUM_COLUMNS is from 1 to 128, NUM_BATCHES is not 0, and z_1, z_2 and z_3
 are not all 0 (so that x - z is never 0). Otherwise the write is refused and ERROR.CONFIG is set. A START
 refused for another reason (busy, partial strobe) leaves ERROR.CONFIG alone. START sets BUSY,
@@ -247,11 +260,12 @@ before. The count stops at 2^24 - 1. An accepted START and ``rst_n`` clear it, a
 until the next START. A read while BUSY returns the count of one cycle between the access's request and its
 response, never bits of two counts.
 
-ID gives the layout's revision in bits 7:0. Revision 01 is release 1.0, which has no STALL_CYCLES, revision 02 is
-release 1.1, and revision 03 is release 1.2. On revision 01 an access to 0x040 is refused. Bits 31:8 are fixed
-(0x445143). From revision 03 the revision byte is set by wiring: each bit is read from one of two tie cells, so a
-metal-only revision of the layout changes it, and a later revision may differ from release 1.2 in the byte alone.
-Software should read the whole byte and compare it for equality, not for a range.
+ID gives the layout's revision in bits 7:0 and reads 0x44514304 in release 1.3. Revision 01 is release 1.0, which
+has no STALL_CYCLES, revision 02 is release 1.1, revision 03 is release 1.2, and revision 04 is release 1.3. On
+revision 01 an access to 0x040 is refused. Before revision 04, ERROR bit 6 reads 0 and ignores writes. Bits 31:8
+are fixed (0x445143). From revision 03 the revision byte is set by wiring: each bit is read from one of two tie
+cells, so a metal-only revision of the layout changes it, and a later revision may differ from release 1.2 in the
+byte alone. Software should read the whole byte and compare it for equality, not for a range.
 
 Requests that meet
 ~~~~~~~~~~~~~~~~~~
@@ -265,6 +279,7 @@ Requests that meet
 - Configuration write and START: accesses are served one at a time, in bus order. A configuration write after
   START in bus order is refused while the pass is busy.
 - Alpha write and a pass: refused while BUSY is 1, so the pass always reads the alpha powers written before START.
-- ERROR clear and a new error in the same cycle: the new error stays set.
+- ERROR clear and a new error in the same cycle: the new error stays set. ALPHA_ORDER is set and cleared only by
+  APB writes, which are served one at a time, so its set and its clear never fall in one cycle.
 - A stall and an SRAM access: invisible at the ports. Every stall, of any length and at any cycle, leaves the
   quotients bit-exact.

@@ -1,49 +1,0 @@
-diff --git a/model/dqc_model_pkg.sv b/model/dqc_model_pkg.sv
-index fdb0cf7..2b70cab 100644
---- a/model/dqc_model_pkg.sv
-+++ b/model/dqc_model_pkg.sv
-@@ -13,7 +13,7 @@ package dqc_model_pkg;
-   localparam quartic_t QUARTIC_ONE = {32'd0, 32'd0, 32'd0, 32'd1};
- 
-   // REGISTERS
--  localparam logic [31:0] ID_VALUE = 32'h4451_4303;       // revision 03, release 1.2
-+  localparam logic [31:0] ID_VALUE = 32'h4451_4304;       // revision 04, metal-only trial on release 1.2
-   localparam logic [11:0] STALL_CYCLES_ADDRESS = 12'h040;
-   localparam int unsigned STALL_CYCLES_W = 24;
-   localparam int unsigned STALL_CYCLES_MAX = (1 << STALL_CYCLES_W) - 1;
-diff --git a/rtl/dqc_revision.sv b/rtl/dqc_revision.sv
-index 1208e22..e213a86 100644
---- a/rtl/dqc_revision.sv
-+++ b/rtl/dqc_revision.sv
-@@ -5,12 +5,12 @@ module dqc_revision (
- 
-   // A metal-only revision moves a bit's read to the other cell of its pair, so both cells of every pair are
-   // placed and the unused one's output is left open.
--  TIEHIx1_ASAP7_75t_L bit0_high (.H (revision[0]));
--  TIELOx1_ASAP7_75t_L bit0_low (.L ());
--  TIEHIx1_ASAP7_75t_L bit1_high (.H (revision[1]));
--  TIELOx1_ASAP7_75t_L bit1_low (.L ());
--  TIEHIx1_ASAP7_75t_L bit2_high (.H ());
--  TIELOx1_ASAP7_75t_L bit2_low (.L (revision[2]));
-+  TIEHIx1_ASAP7_75t_L bit0_high (.H ());
-+  TIELOx1_ASAP7_75t_L bit0_low (.L (revision[0]));
-+  TIEHIx1_ASAP7_75t_L bit1_high (.H ());
-+  TIELOx1_ASAP7_75t_L bit1_low (.L (revision[1]));
-+  TIEHIx1_ASAP7_75t_L bit2_high (.H (revision[2]));
-+  TIELOx1_ASAP7_75t_L bit2_low (.L ());
-   TIEHIx1_ASAP7_75t_L bit3_high (.H ());
-   TIELOx1_ASAP7_75t_L bit3_low (.L (revision[3]));
-   TIEHIx1_ASAP7_75t_L bit4_high (.H ());
-diff --git a/tests/unit/apb_regfile_tb.sv b/tests/unit/apb_regfile_tb.sv
-index f820501..cc64919 100644
---- a/tests/unit/apb_regfile_tb.sv
-+++ b/tests/unit/apb_regfile_tb.sv
-@@ -18,7 +18,7 @@ module apb_regfile_tb;
-   localparam logic [11:0] ADDR_STALL_CYCLES = 12'h040;
-   localparam logic [11:0] ADDR_ALPHA = 12'h800;
- 
--  localparam logic [31:0] ID_VALUE = 32'h4451_4303;
-+  localparam logic [31:0] ID_VALUE = 32'h4451_4304;
- 
-   localparam int ERROR_ROW_RANGE = 0;
-   localparam int ERROR_ROW_TLAST = 1;
