@@ -131,9 +131,13 @@ early-synth: $(SYNTH_NETLIST)
 	signoff run $(CONFIG) --early $(SYNTH_NETLIST) -j $(THREADS) --out $(BUILD)/signoff/early_synth
 
 # The sign-off command first, then the project's own checks, whatever the command gave. make signoff judges
-# release 1.2, the spare layout of flow/spare.mk, make signoff-1.1 the ECO layout of flow/patch.mk that it starts
-# from, and make signoff-base the layout of release 1.0.
-signoff: spare-final
+# release 1.3, the metal-only layout of flow/metal.mk, make signoff-1.2 the spare layout of flow/spare.mk that it
+# starts from, make signoff-1.1 the ECO layout of flow/patch.mk, and make signoff-base the layout of release 1.0.
+signoff: metal-final
+	status=0; signoff run $(METAL_CONFIG) -j $(THREADS) || status=1; $(MAKE) --no-print-directory metal-checks || status=1; \
+	[ $$status -eq 0 ]
+
+signoff-1.2: spare-final
 	status=0; signoff run $(SPARE_CONFIG) -j $(THREADS) || status=1; $(MAKE) --no-print-directory spare-checks || status=1; \
 	[ $$status -eq 0 ]
 
@@ -154,7 +158,7 @@ mutant-proofs: eco-synth
 
 # CI
 # Each step runs whatever the one before left, and the last line counts them. The bench, coverage and mutants are
-# those of release 1.2, on the patched sources; the flow through placement and its proofs are those of the base,
+# those of release 1.3, on the patched sources; the flow through placement and its proofs are those of the base,
 # whose sources are unchanged.
 CI_DIR := $(BUILD)/ci
 SIGNOFF_FUNCTION := $(BUILD)/signoff/ci_function
@@ -166,13 +170,13 @@ ci:
 	  if "$$@" > $(CI_DIR)/$$name.log 2>&1; then passed=$$((passed + 1)); echo "PASS $$name"; \
 	  else failed=$$((failed + 1)); echo "FAIL $$name"; tail -n 30 $(CI_DIR)/$$name.log; fi; \
 	}; \
-	step spare_src $(MAKE) --no-print-directory spare-src; \
-	step function signoff run $(SPARE_CONFIG) --only lock,design,bench -j $(THREADS) --out $(SIGNOFF_FUNCTION); \
+	step metal_src $(MAKE) --no-print-directory metal-src; \
+	step function signoff run $(METAL_CONFIG) --only lock,design,bench -j $(THREADS) --out $(SIGNOFF_FUNCTION); \
 	if python3 -c 'import json, sys; sys.exit(json.load(open(sys.argv[1]))["checks"]["bench"]["status"] != "pass")' \
 	    $(SIGNOFF_FUNCTION)/report.json 2> /dev/null; then \
-	  step mutants signoff run $(SPARE_CONFIG) --only mutants,coverage -j $(THREADS) --out $(BUILD)/signoff/ci_mutants; \
+	  step mutants signoff run $(METAL_CONFIG) --only mutants,coverage -j $(THREADS) --out $(BUILD)/signoff/ci_mutants; \
 	else echo "== mutants: not run, since the bench does not pass yet"; fi; \
-	step spare_synth $(MAKE) --no-print-directory spare-synth; \
+	step metal_synth $(MAKE) --no-print-directory metal-synth; \
 	step synth $(MAKE) --no-print-directory synth; \
 	step place $(MAKE) --no-print-directory place; \
 	step eq $(MAKE) --no-print-directory eq; \
@@ -182,9 +186,9 @@ ci:
 	[ $$failed -eq 0 ]
 
 help:
-	@echo "make bench | synth | eq | early | early-synth | ci | signoff | signoff-1.1 | signoff-base, the flow's floorplan |"
-	@echo "place | cts | route | final, release 1.1's base | eco-src | eco-synth | eco-patch | eco-final | eco-checks,"
-	@echo "release 1.2's spare-src | spare-synth | spare-stage | spare-final | spare-checks | spare-handoff, and the"
-	@echo "metal-only trial's trial-src | trial-synth | trial-stage | trial-final | trial-signoff; mutant-proofs"
+	@echo "make bench | synth | eq | early | early-synth | ci | signoff | signoff-1.2 | signoff-1.1 | signoff-base, the"
+	@echo "flow's floorplan | place | cts | route | final, release 1.1's base | eco-src | eco-synth | eco-patch | eco-final |"
+	@echo "eco-checks, release 1.2's spare-src | spare-synth | spare-stage | spare-final | spare-checks | spare-handoff,"
+	@echo "release 1.3's metal-src | metal-synth | metal-stage | metal-final | metal-checks | metal-handoff; mutant-proofs"
 
-.PHONY: help bench bench-verilator bench-sim unit-benches synth eq early early-synth signoff signoff-1.1 signoff-base mutant-proofs ci FORCE
+.PHONY: help bench bench-verilator bench-sim unit-benches synth eq early early-synth signoff signoff-1.2 signoff-1.1 signoff-base mutant-proofs ci FORCE

@@ -1,21 +1,26 @@
-# METAL-ONLY ECO STAGE
-# A metal-only revision of release 1.2 reconnects pins of cells that stand in its layout, spares among them, from
-# an edit list in eco/, and routes only the nets that the edits touch. Its sources are those of release 1.2 with
-# one more patch, and the rest is this Makefile again with BUILD and DESIGN pointed at the copy. The trial raises
-# the revision to 0x04 and is recorded, not released.
-METAL_DIR := build/rev04
-METAL_PATCHES := $(SPARE_PATCHES) eco/revision_04.patch
-METAL_EDITS := eco/revision_04.edits
+# RELEASE 1.3 METAL-ONLY STAGE
+# Release 1.3 is release 1.2 with ERROR.ALPHA_ORDER and revision 04, made by wiring alone on the routed layout of
+# release 1.2. Its sources are those of release 1.2 with one more patch. The stage reconnects pins of cells that
+# stand in the layout, spares among them, from the edit list in eco/, and routes only the nets that the edits
+# touch. The rest is this Makefile again with BUILD and DESIGN pointed at the copy.
+METAL_DIR := build/metal
+METAL_PATCHES := $(SPARE_PATCHES) eco/alpha_order.patch
+METAL_EDITS := eco/alpha_order.edits
 METAL_DESIGN := $(METAL_DIR)/design.json
-METAL_CONFIG := signoff/hornsea_dqc_rev04.toml
+METAL_CONFIG := signoff/hornsea_dqc_metal.toml
 METAL_LAYOUT := $(METAL_DIR)/layout
 METAL_SYNTH_NETLIST := $(METAL_DIR)/synth/$(TOP).v
+METAL_CHECKS_DIR := $(METAL_DIR)/checks
+METAL_SIGNOFF_DIR := build/signoff/hornsea_dqc_metal
 METAL_FINAL_INPUTS = $(METAL_LAYOUT)/9_metal.odb flow/final.tcl $(EXTRACTION_RULES) $(BACKEND_SETUP)
 METAL_MAKE = $(MAKE) --no-print-directory BUILD=$(METAL_DIR) DESIGN=$(METAL_DESIGN) CONFIG=$(METAL_CONFIG) \
-  CHECKS_DIR=$(METAL_DIR)/checks SIGNOFF_DIR=build/signoff/hornsea_dqc_rev04 POWER_CONFIG=$(METAL_CONFIG) \
-  FINAL_INPUTS="$(METAL_FINAL_INPUTS)" SCAN_CHAINS=$(SPARE_LAYOUT)/scan_chains.txt
+  CHECKS_DIR=$(METAL_CHECKS_DIR) SIGNOFF_DIR=$(METAL_SIGNOFF_DIR) POWER_CONFIG=$(METAL_CONFIG) \
+  FINAL_INPUTS="$(METAL_FINAL_INPUTS)" SCAN_CHAINS=$(SPARE_LAYOUT)/scan_chains.txt REVISION=0x04 \
+  SPARE_COVERAGE_ARGS="--used $(METAL_LAYOUT)/metal.json --report-bounds" \
+  LAYOUT_CHECKS="check-revision check-spare-coverage check-frozen-except" LAYOUT_CHECK_TESTS="$(STAGE_CHECK_TESTS) $(METAL_CHECK_TESTS)"
 
-.PHONY: trial-src trial-synth trial-stage trial-final trial-signoff
+.PHONY: metal-src metal-synth metal-stage metal-final metal-picture metal-checks metal-leakage metal-handoff \
+  metal-handoff-check
 
 ifeq ($(BUILD),build)
 
@@ -25,34 +30,53 @@ $(METAL_DIR)/src.inputs: FORCE
 $(METAL_DESIGN): $(METAL_DIR)/src.inputs
 	$(call patch_sources,$(METAL_DIR),$(METAL_PATCHES))
 
-trial-src: $(METAL_DESIGN)
+metal-src: $(METAL_DESIGN)
 
-trial-synth: $(METAL_DESIGN)
+metal-synth: $(METAL_DESIGN)
 	@$(METAL_MAKE) synth
 
-# The stage reads the routed database of release 1.2 and the edit list alone.
-METAL_INPUTS = $(SPARE_LAYOUT)/8_spare.odb $(METAL_EDITS) flow/metal.tcl flow/shift_scenes.tcl $(EXTRACTION_RULES) \
-  $(BACKEND_SETUP)
+# METAL-ONLY STAGE
+# The stage reads the routed database of release 1.2 and the edit list, and checks its netlist against the
+# resynthesized one by simulation before routing.
+METAL_INPUTS = $(SPARE_LAYOUT)/8_spare.odb $(SPARE_LAYOUT)/8_spare.spef $(METAL_EDITS) $(METAL_SYNTH_NETLIST) flow/metal.tcl \
+  flow/metal_check.py flow/shift_scenes.tcl \
+  flow/patch_dump.tcl flow/patch_cones.py flow/patch_settings.json $(EXTRACTION_RULES) $(BACKEND_SETUP)
 
-# The final stages of release 1.2 come first, since sign-off holds the trial to their DEF.
-$(METAL_LAYOUT)/9_metal.inputs: spare-final
+# The final stages of release 1.2 come first, since sign-off holds this layout to their DEF.
+$(METAL_LAYOUT)/9_metal.inputs: spare-final metal-synth
 	$(call content_stamp,$(METAL_INPUTS))
 
 $(METAL_LAYOUT)/9_metal.odb: $(METAL_LAYOUT)/9_metal.inputs
+	$(call run_stage,$(METAL_LAYOUT)/9_dump.log,flow/patch_dump.tcl,LAYOUT_DIR=$(abspath $(METAL_LAYOUT)) \
+	  DUMP_NETLIST=$(abspath $(METAL_SYNTH_NETLIST)) DUMP_OUTPUT=$(abspath $(METAL_LAYOUT))/new.tsv)
 	$(call run_stage,$(METAL_LAYOUT)/9_metal.log,flow/metal.tcl,LAYOUT_DIR=$(abspath $(METAL_LAYOUT)) \
 	  METAL_BASE_DIR=$(abspath $(SPARE_LAYOUT)) METAL_EDITS=$(abspath $(METAL_EDITS)))
-	@grep -E '^(metal|nets changed by)' $(METAL_LAYOUT)/9_metal.log
+	@grep -E '^(metal|nets changed by|patch check|router violations)' $(METAL_LAYOUT)/9_metal.log
 	ln -sfn 9_metal.odb $(METAL_LAYOUT)/6_eco.odb
 
-trial-stage: $(METAL_LAYOUT)/9_metal.odb
+metal-stage: $(METAL_LAYOUT)/9_metal.odb
 
-trial-final: trial-stage trial-synth
+# FINAL STAGES, CHECKS AND HAND-OFF OF THE RELEASE 1.3 LAYOUT
+metal-final: metal-stage metal-synth
 	@$(METAL_MAKE) final
 
-# The trial's sign-off, and the revision check on its layout.
-trial-signoff: trial-final
-	status=0; signoff run $(METAL_CONFIG) -j $(THREADS) || status=1; \
-	$(METAL_MAKE) check-revision REVISION=0x04 || status=1; \
-	[ $$status -eq 0 ]
+# The used and free spare cells over the layout, for the run records.
+metal-picture: metal-final
+	@QT_QPA_PLATFORM=offscreen FLOW_HOME=$(FLOW_HOME) LAYOUT_DEF=$(METAL_LAYOUT)/final.def \
+	  LAYOUT_PNG=$(METAL_LAYOUT)/final_spare.png METAL_SUMMARY=$(METAL_LAYOUT)/metal.json \
+	  $(OPENROAD) -no_init -exit flow/picture_spare.tcl > $(METAL_LAYOUT)/final_spare.log 2>&1 \
+	  || { tail -20 $(METAL_LAYOUT)/final_spare.log; exit 1; }
+
+metal-checks: metal-final
+	@$(METAL_MAKE) checks
+
+metal-leakage: metal-final
+	@$(METAL_MAKE) check-leakage
+
+metal-handoff: metal-final
+	@$(METAL_MAKE) handoff HANDOFF_DIR=$(METAL_DIR)/handoff $(if $(RUN),RUN=$(RUN))
+
+metal-handoff-check:
+	@$(METAL_MAKE) handoff-check HANDOFF_DIR=$(METAL_DIR)/handoff HANDOFF_CHECK_DIR=$(METAL_CHECKS_DIR)/handoff
 
 endif

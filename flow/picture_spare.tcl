@@ -11,13 +11,27 @@ set block [ord::get_db_block]
 # SPARE CELLS
 # Highlight groups in the viewer's fixed colours: the spare flops in red (4), the other spare cells in yellow (1),
 # the delay cells of their scan links in green (0), and the revision's tie cells, select and read legs in violet (3).
+# On a metal-only revision the spares that it used are cyan (2).
+set used_spares {}
+if {[info exists ::env(METAL_SUMMARY)]} {
+  set summary [open $::env(METAL_SUMMARY)]
+  regexp {"spares_used": \[([^\]]*)\]} [read $summary] -> listed
+  close $summary
+  set used_spares [regexp -all -inline {spare_\w+} $listed]
+  if {![llength $used_spares]} {
+    error "no spares_used in $::env(METAL_SUMMARY)"
+  }
+}
 set flops {}
 set gates {}
 set delays {}
 set revision {}
+set used {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[string match {spare_hold_*} $name]} {
+  if {$name in $used_spares} {
+    lappend used $name
+  } elseif {[string match {spare_hold_*} $name]} {
     lappend delays $name
   } elseif {[string match {spare_c*} $name]} {
     if {[string match SDFH* [[$inst getMaster] getName]]} {
@@ -44,19 +58,45 @@ proc draw_spares {} {
   foreach name $::revision {
     gui::highlight_inst $name 3
   }
+  set clusters {}
+  foreach name $::used {
+    gui::highlight_inst $name 2
+    set inst [$block findInst $name]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {[$iterm isOutputSignal] && $net ne "NULL"} {
+        gui::highlight_net [$net getName] 2
+      }
+    }
+    regexp {^spare_(c\d+)_} $name -> cluster
+    lassign [$inst getLocation] x y
+    dict set clusters $cluster [list $x $y]
+  }
+  dict for {cluster place} $clusters {
+    lassign $place x y
+    gui::add_label [expr {[ord::dbu_to_microns $x] + 3}] [ord::dbu_to_microns $y] $cluster "bottom left" #00ffff 10
+  }
 
   set die [$block getDieArea]
   set right [expr {[ord::dbu_to_microns [$die xMax]] + 4}]
   set top [ord::dbu_to_microns [$die yMax]]
   set y [expr {$top - 4}]
-  foreach {colour text} [list #ff0000 "spare flops: [llength $::flops]" \
-                           #ffff00 "other spare cells: [llength $::gates]" \
-                           #00ff00 "delay cells of spare scan links: [llength $::delays]" \
-                           #c060ff "revision ties, select and legs: [llength $::revision]"] {
+  set labels [list #ff0000 "free spare flops: [llength $::flops]" \
+                #ffff00 "other free spare cells: [llength $::gates]" \
+                #00ff00 "delay cells of spare scan links: [llength $::delays]" \
+                #c060ff "revision ties, select and legs: [llength $::revision]"]
+  if {[llength $::used]} {
+    lappend labels #00ffff "spare cells used by release 1.3: [llength $::used]"
+  }
+  foreach {colour text} $labels {
     gui::add_label $right $y $text "top left" $colour 11
     set y [expr {$y - 5}]
   }
-  gui::add_label $right [expr {$y - 4}] "Every other cell is that of release 1.1, in place." "top left" white 10
+  set base [expr {[llength $::used] ? "1.2" : "1.1"}]
+  gui::add_label $right [expr {$y - 4}] "Every other cell is that of release $base, in place." "top left" white 10
+  if {[llength $::used]} {
+    gui::add_label $right [expr {$y - 9}] "Cyan wires are the nets that used spares drive." "top left" white 10
+  }
 
   gui::set_display_controls "Nets/Power" visible false
   gui::set_display_controls "Nets/Ground" visible false

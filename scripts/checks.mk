@@ -26,7 +26,8 @@ LAYOUT_CHECK_TESTS ?=
 CHECK_TARGETS := check-four-state check-scan-shift check-slvt-share check-utilization check-clock-report \
   check-idle-ratio check-stall-paths check-stall-runs check-equivalence $(LAYOUT_CHECKS)
 STAGE_CHECK_TESTS := tests/revision_check_bad.sh tests/spare_coverage_bad.sh tests/frozen_except_bad.sh
-CHECK_TESTS := $(filter-out $(STAGE_CHECK_TESTS),$(wildcard tests/*_bad.sh)) $(LAYOUT_CHECK_TESTS)
+METAL_CHECK_TESTS := tests/metal_check_bad.sh
+CHECK_TESTS := $(filter-out $(STAGE_CHECK_TESTS) $(METAL_CHECK_TESTS),$(wildcard tests/*_bad.sh)) $(LAYOUT_CHECK_TESTS)
 
 CHECKS_ENV = FLOW_HOME=$(FLOW_HOME) PLATFORM_DIR=$(PLATFORM_DIR) CHECK_THREADS=$(CHECK_THREADS) \
   CHECK_DEF=$(FINAL_DEF) CHECK_SPEF=$(CHECK_SPEF) SIM4=$(SIM4) OPENROAD=$(OPENROAD) CELL_MODELS=$(CELL_MODELS)
@@ -222,7 +223,10 @@ check-ir-pitch: $(FINAL_DEF) $(CHECK_SPEF) $(FUNC_SDC) $(POWER_CONFIG)
 REVISION ?= 0x03
 SPARE_LEF = $(CELL_LEF) $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
 FROZEN_CONFIG ?= $(CONFIG)
-FROZEN_SUMMARY ?= $(firstword $(wildcard $(LAYOUT_DIR)/spare.json) $(LAYOUT_DIR)/patch.json)
+# On a layout that uses spares, coverage is measured over the free ones, and its bounds, which belong to the base
+# revision, are reported rather than held.
+SPARE_COVERAGE_ARGS ?=
+FROZEN_SUMMARY ?= $(firstword $(wildcard $(LAYOUT_DIR)/metal.json $(LAYOUT_DIR)/spare.json) $(LAYOUT_DIR)/patch.json)
 
 .PHONY: check-revision check-spare-coverage check-frozen-except
 
@@ -235,7 +239,7 @@ check-revision: $(FINAL_DEF) scripts/revision_check.py
 
 check-spare-coverage: $(FINAL_DEF) scripts/spare_coverage.py
 	@mkdir -p $(CHECKS_DIR)/spare_coverage
-	python3 scripts/spare_coverage.py --def $(FINAL_DEF) $(foreach lef,$(SPARE_LEF),--lef $(lef)) \
+	python3 scripts/spare_coverage.py --def $(FINAL_DEF) $(foreach lef,$(SPARE_LEF),--lef $(lef)) $(SPARE_COVERAGE_ARGS) \
 	  > $(CHECKS_DIR)/spare_coverage/spare_coverage.log 2>&1; \
 	  status=$$?; cat $(CHECKS_DIR)/spare_coverage/spare_coverage.log; \
 	  [ $$status -eq 0 ] && grep -q '^CHECK PASS' $(CHECKS_DIR)/spare_coverage/spare_coverage.log
@@ -257,7 +261,8 @@ VIEW_SPEF ?= $(LAYOUT_DIR)/final_SS.spef
 TEST_ENV = $(CHECKS_ENV) CHECKS_DIR=$(CHECKS_DIR) LAYOUT_DIR=$(LAYOUT_DIR) SIGNOFF_DIR=$(SIGNOFF_DIR) VIEW_SPEF=$(VIEW_SPEF) \
   FINAL_NETLIST=$(FINAL_NETLIST) SCAN_CHAINS=$(SCAN_CHAINS) SYNTH_NETLIST=$(SYNTH_NETLIST) FUNC_SDC=$(FUNC_SDC) \
   CHECK_SDC=$(FUNC_SDC) RTL_FILES="$(RTL_FILES)" BENCH_FILES="$(BENCH_FILES)" BENCH_TOP=$(BENCH_TOP) PERIOD_NS=$(PERIOD_NS) \
-  REVISION=$(REVISION) FROZEN_CONFIG=$(FROZEN_CONFIG) FROZEN_SUMMARY=$(FROZEN_SUMMARY)
+  REVISION=$(REVISION) FROZEN_CONFIG=$(FROZEN_CONFIG) FROZEN_SUMMARY=$(FROZEN_SUMMARY) \
+  SPARE_COVERAGE_ARGS="$(SPARE_COVERAGE_ARGS)"
 
 test-checks: $(FINAL_NETLIST) $(FINAL_DEF) $(SCAN_CHAINS) $(SYNTH_NETLIST) $(CHECK_SPEF) $(CELL_MODELS)
 	@mkdir -p $(CHECKS_DIR)

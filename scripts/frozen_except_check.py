@@ -89,7 +89,10 @@ def main():
             summary = json.load(source)
     except (OSError, ValueError) as error:
         return fail(error)
-    entries = config.get("frozen", {}).get("except")
+    # A stage that adds and changes no cell, such as a metal-only one, needs no except list at all.
+    if not isinstance(config.get("frozen"), dict):
+        return fail(f"{arguments.config} has no [frozen] table")
+    entries = config["frozen"].get("except", [])
     if not isinstance(entries, list) or not all(isinstance(entry, str) for entry in entries):
         return fail(f"{arguments.config} has no [frozen] except list of strings")
     if not isinstance(summary, dict):

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import json
 import re
 import sys
 
@@ -149,6 +150,9 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--lef", action="append", required=True, help="cell and macro views")
+    parser.add_argument("--used", help="summary of a later stage whose spares_used are no longer free")
+    parser.add_argument("--report-bounds", action="store_true",
+                        help="report the sites outside the distance bounds instead of failing on them")
     arguments = parser.parse_args()
 
     def fail(message):
@@ -162,6 +166,19 @@ def main():
     except (OSError, CheckError) as error:
         return fail(error)
     print(f"read {arguments.def_path}: {len(rows)} rows, {site_x.size} sites, {len(components)} components")
+    used = set()
+    if arguments.used:
+        try:
+            with open(arguments.used) as source:
+                listed = json.load(source).get("spares_used")
+        except (OSError, ValueError, AttributeError) as error:
+            return fail(f"cannot read the spares used from {arguments.used}: {error}")
+        if not isinstance(listed, list) or not all(isinstance(name, str) for name in listed):
+            return fail(f"{arguments.used} has no spares_used list of names")
+        used = set(listed)
+        unknown = sorted(name for name in used if name not in components)
+        if unknown:
+            return fail(f"{arguments.used} names spares that the layout lacks: {', '.join(unknown[:5])}")
 
     # CELLS
     # Placed cells and their area are those of the utilization check: macros, taps, fill and decaps are left out.
@@ -207,30 +224,44 @@ def main():
             notes.append(f"cluster {index} lacks {', '.join(sorted(set(NAMED_MASTERS) - kinds))}")
 
     # COVERAGE
-    print(f"{'kind':<11} {'spares':>6} {'euclidean_um':>12} {'at_x_um':>8} {'at_y_um':>8} "
-          f"{'manhattan_um':>12} {'at_x_um':>8} {'at_y_um':>8}")
-    worst = {"euclidean": 0.0, "manhattan": 0.0}
-    for label, _ in KINDS:
-        members = [centre for _, kind, centre, _ in spares if kind == label]
-        if not members:
-            print(f"{label:<11} {0:>6} {'-':>12} {'-':>8} {'-':>8} {'-':>12} {'-':>8} {'-':>8}")
-            faults.append(f"no spare {label}")
-            continue
+    # Measured over the free spares. Where a later stage used some, the figures of all spares, those of the base
+    # revision, stand beside them.
+    def coverage(members):
         spare_x = numpy.array([centre[0] for centre in members])
         spare_y = numpy.array([centre[1] for centre in members])
-        euclidean, manhattan = nearest(site_x, site_y, spare_x, spare_y)
+        return nearest(site_x, site_y, spare_x, spare_y)
+
+    print(f"{'kind':<11} {'spares':>6} {'used':>4} {'euclidean_um':>12} {'at_x_um':>8} {'at_y_um':>8} "
+          f"{'manhattan_um':>12} {'at_x_um':>8} {'at_y_um':>8}" + (f" {'base_euclidean_um':>17} {'base_manhattan_um':>17}"
+                                                                  if used else ""))
+    worst = {"euclidean": 0.0, "manhattan": 0.0}
+    outside = []
+    for label, _ in KINDS:
+        everyone = [(name, centre) for name, kind, centre, _ in spares if kind == label]
+        members = [centre for name, centre in everyone if name not in used]
+        taken = len(everyone) - len(members)
+        if not members:
+            print(f"{label:<11} {0:>6} {taken:>4} {'-':>12} {'-':>8} {'-':>8} {'-':>12} {'-':>8} {'-':>8}")
+            faults.append(f"no free spare {label}")
+            continue
+        euclidean, manhattan = coverage(members)
         far_euclidean = int(euclidean.argmax())
         far_manhattan = int(manhattan.argmax())
-        print(f"{label:<11} {len(members):>6} {euclidean[far_euclidean]:>12.3f} {site_x[far_euclidean]:>8.3f} "
+        base = ""
+        if used:
+            base_euclidean, base_manhattan = coverage([centre for _, centre in everyone])
+            base = f" {base_euclidean.max():>17.3f} {base_manhattan.max():>17.3f}"
+        print(f"{label:<11} {len(members):>6} {taken:>4} {euclidean[far_euclidean]:>12.3f} {site_x[far_euclidean]:>8.3f} "
               f"{site_y[far_euclidean]:>8.3f} {manhattan[far_manhattan]:>12.3f} {site_x[far_manhattan]:>8.3f} "
-              f"{site_y[far_manhattan]:>8.3f}")
+              f"{site_y[far_manhattan]:>8.3f}" + base)
         for measure, distances, far, limit in (("euclidean", euclidean, far_euclidean, EUCLIDEAN_LIMIT_UM),
                                               ("manhattan", manhattan, far_manhattan, MANHATTAN_LIMIT_UM)):
             worst[measure] = max(worst[measure], float(distances[far]))
             if distances[far] > limit:
                 over = int((distances > limit).sum())
-                faults.append(f"{label}: {over} sites are over {limit:g} um {measure}, the worst "
-                              f"{distances[far]:.3f} um at ({site_x[far]:.3f}, {site_y[far]:.3f})")
+                message = (f"{label}: {over} sites are over {limit:g} um {measure}, the worst "
+                           f"{distances[far]:.3f} um at ({site_x[far]:.3f}, {site_y[far]:.3f})")
+                (outside if arguments.report_bounds else faults).append(message)
 
     # SHARE
     # Ties, hold cells and cluster clock buffers count as spare cells.
@@ -247,7 +278,8 @@ def main():
                         ("spare_cell_share_pct", f"{count_pct:.3f}"), ("spare_area_um2", f"{spare_area:.3f}"),
                         ("cell_area_um2", f"{cell_area:.3f}"), ("spare_area_share_pct", f"{area_pct:.3f}"),
                         ("worst_euclidean_um", f"{worst['euclidean']:.3f}"),
-                        ("worst_manhattan_um", f"{worst['manhattan']:.3f}")):
+                        ("worst_manhattan_um", f"{worst['manhattan']:.3f}"), ("spares_used", len(used)),
+                        ("kinds_outside_bounds", len(outside))):
         print(f"FIGURE {name} {value}")
     if count_pct > COUNT_LIMIT_PCT:
         faults.append(f"spare cells are {count_pct:.3f}% of the placed cells, over {COUNT_LIMIT_PCT:g}%")
@@ -256,10 +288,18 @@ def main():
 
     for note in notes:
         print(f"note {note}")
+    for line in outside:
+        print(f"outside {line}")
     for fault in faults:
         print(f"fault {fault}")
     if faults:
         return fail(faults[0] + (f", and {len(faults) - 1} more" if len(faults) > 1 else ""))
+    if arguments.report_bounds:
+        print(f"CHECK PASS spare_coverage: the distance bounds are reported, not held; every site within "
+              f"{worst['euclidean']:.3f} um euclidean and {worst['manhattan']:.3f} um manhattan of a free spare of "
+              f"each kind, {len(outside)} kinds with sites outside the bounds, {len(used)} spares used, "
+              f"{count_pct:.2f}% of cells, {area_pct:.2f}% of area")
+        return 0
     print(f"CHECK PASS spare_coverage: every site within {worst['euclidean']:.3f} um euclidean and "
           f"{worst['manhattan']:.3f} um manhattan of each kind, {count_pct:.2f}% of cells, {area_pct:.2f}% of area")
     return 0

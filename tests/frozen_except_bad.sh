@@ -16,6 +16,19 @@ check() {
 
 check "$config" "$bad_dir/good.log" || { echo "$config fails as it is, so no fault below would count"; exit 1; }
 
+# A configuration with no except list, for a stage that adds and changes no cell, fails on an except entry of its
+# own and on a summary that lists a cell.
+if ! grep -q '^except = \[' "$config"; then
+  sed 's/^\[frozen\]$/&\nexcept = ["_999999_"]/' "$config" > "$bad_dir/extra.toml"
+  check "$bad_dir/extra.toml" "$bad_dir/extra.log"
+  [ $? -ne 0 ] && grep -q '^fault except entry _999999_ ' "$bad_dir/extra.log" || exit 1
+  python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); d["frozen_except"] = ["spare_c00_flop0"]; \
+    json.dump(d, open(sys.argv[2], "w"))' "$summary" "$bad_dir/listed.json"
+  python3 scripts/frozen_except_check.py "$config" "$bad_dir/listed.json" > "$bad_dir/listed.log" 2>&1
+  [ $? -ne 0 ] && grep -q '^fault stage entry spare_c00_flop0 is not under except$' "$bad_dir/listed.log"
+  exit
+fi
+
 # DROPPED NAME
 # The first plain name of the except list goes, or its first pattern where it holds patterns only.
 python3 - "$config" "$bad_dir/dropped.toml" << 'END'

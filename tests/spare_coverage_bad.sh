@@ -10,7 +10,7 @@ mkdir -p "$bad_dir"
 check() {
   python3 scripts/spare_coverage.py --def "$1" --lef "$lef_dir/asap7sc7p5t_28_L_1x_220121a.lef" \
     --lef "$lef_dir/asap7sc7p5t_28_SL_1x_220121a.lef" --lef "$lef_dir/fakeram_256x128.lef" \
-    --lef "$lef_dir/fakeram7_256x32.lef" --lef "$lef_dir/fakeram7_128x64.lef" > "$2" 2>&1
+    --lef "$lef_dir/fakeram7_256x32.lef" --lef "$lef_dir/fakeram7_128x64.lef" ${3:-${SPARE_COVERAGE_ARGS:-}} > "$2" 2>&1
 }
 
 check "$def" "$bad_dir/good.log"
@@ -53,4 +53,21 @@ echo "removed cluster $(cat "$bad_dir/cluster.txt")"
 check "$bad_dir/bad.def" "$bad_dir/check.log"
 status=$?
 grep -E '^(FIGURE spare_clusters|fault|CHECK)' "$bad_dir/check.log"
+
+# Where the bounds are reported rather than held, the lost cluster must show as more kinds outside them, and a
+# list of used spares that names a cell the layout lacks must fail.
+case "${SPARE_COVERAGE_ARGS:-}" in
+  *--report-bounds*)
+    good=$(grep -c '^outside' "$bad_dir/good.log")
+    bad=$(grep -c '^outside' "$bad_dir/check.log")
+    echo "kinds outside the bounds: $good on the layout, $bad without the cluster"
+    [ $status -eq 0 ] && [ "$bad" -gt "$good" ] || exit 1
+    echo '{"spares_used": ["spare_c99_nand2"]}' > "$bad_dir/used.json"
+    check "$def" "$bad_dir/used.log" "--used $bad_dir/used.json --report-bounds"
+    status=$?
+    grep -E '^CHECK' "$bad_dir/used.log"
+    [ $status -ne 0 ] && grep -q 'names spares that the layout lacks' "$bad_dir/used.log"
+    exit
+    ;;
+esac
 [ $status -ne 0 ] && grep -q '^fault .* sites are over' "$bad_dir/check.log"

@@ -1,7 +1,7 @@
 deliberate test bug: revision bit 1 keeps the tie-high cell of its pair, so the ID reads 0x44514306
 
---- a/build/rev04/src/rtl/dqc_revision.sv
-+++ b/build/rev04/src/rtl/dqc_revision.sv
+--- a/build/metal/src/rtl/dqc_revision.sv
++++ b/build/metal/src/rtl/dqc_revision.sv
 @@ -7,8 +7,8 @@
    // placed and the unused one's output is left open.
    TIEHIx1_ASAP7_75t_L bit0_high (.H ());
