@@ -101,6 +101,23 @@ below). TLAST is expected on the last beat of each batch, that is on row 0 of ea
 ERROR.PQ_TLAST, and an out-of-range limb sets ERROR.PQ_RANGE. Beats are accepted only while a pass is busy and
 fewer than NUM_BATCHES x 256 partial quotients have been taken.
 
+``s_axis_pq_tready`` is a register output and never depends on ``s_axis_pq_tvalid``. A beat that has been taken
+waits in a two-entry buffer and then in the register of the final add until it is added into its quotient, so
+the block holds at most three. In a cycle that is not frozen (see Throughput and backpressure), the older beat of
+the buffer moves into that register when the register is empty or its value is added in the same cycle. A value
+is added in a cycle that is not frozen once the row's inverse term is ready and the output stage holds fewer than
+two quotients.
+
+BUSY rises two cycles after the core takes the START write, and the stream opens in the cycle after that, or one
+cycle later when the pass before it since the last core reset had the same NUM_BATCHES. Both come before the APB
+response to START. From then until the pass ends, ``s_axis_pq_tready`` is 1 in a cycle exactly when, at the end
+of the cycle before, fewer than NUM_BATCHES x 256 partial quotients of the pass had been taken and the buffer held
+at most one beat. A source can therefore rely on two things:
+
+- once ``s_axis_pq_tready`` is 1, it stays 1 until a beat is taken or ``rst_n`` falls;
+- it is 1 in every cycle of an open pass that follows a cycle at whose end fewer than NUM_BATCHES x 256 partial
+  quotients had been taken and at most one more than the quotients transferred.
+
 Quotient stream
 ~~~~~~~~~~~~~~~
 

@@ -853,20 +853,37 @@ to the unpatched RTL, and each proof gets 900 s.
      - unproved
    * - frame counter that never rests (second draw)
      - not equivalent: a point SRAM's address differs 4 cycles after reset
-     - allowed by the specification
+     - free at the ports, costs idle power
    * - partial-quotient TREADY that drops after each beat (second draw)
      - no answer at 2,400 s; not equivalent in simulation
-     - allowed by the specification
+     - caught by the bench's TREADY check
 
-- The frame counter that never rests moves a point SRAM's address while the SRAM is idle, and the last quotient of
-  a pass leaves 10 cycles later. The interface specification sets only the steady-state rate of max(2C, 12) cycles
-  a row (section Throughput and backpressure), which the mutant keeps, so no test should fail it. It costs idle
-  power.
-- The TREADY drop shows on ``s_axis_pq_tready``, and no beat is lost or taken twice. The interface specification
-  says only when beats are accepted (section Partial-quotient stream), and an AXI4-Stream receiver may lower TREADY
-  in any cycle, so no test should fail it either.
+- The frame counter that never rests keeps stepping while the block has no work, and no port shows it. The
+  SRAM pins hold through the idle windows of the ``idle``, ``workload`` and ``c1`` runs, with the mutant as
+  without it (with BUSY at 0, with streams empty in a pass and after the last quotient). Work that comes after an
+  idle spell waits until the running counter reaches cycle 0 of a frame, at most F - 1 = 11 cycles, so the
+  workload run's quotients leave 10 cycles later and every run still passes. The interface specification gives
+  the row rate and no latency, so the mutant is free at the ports. Its cost is idle power. Over the 4,000 idle
+  cycles of the ``idle`` run, the RTL simulation shows no net of the block changing apart from the clock, against
+  281,898 bit changes with the mutant, 271,234 of them in the operand preparation. The idle ratio is measured on
+  the design's layout only, so no check of ours puts a figure on this cost.
+- The TREADY drop broke no sentence of the old specification, which said only when beats are accepted. The
+  interface specification (section Partial-quotient stream) now states exactly when ``s_axis_pq_tready`` is 1,
+  from the two-entry buffer, the register of the final add and the output stage, and the bench holds every
+  cycle of every run after power-on to that rule. It keeps each state of those three that the ports allow and
+  fails in the first cycle in which no state gives the TREADY and TVALID that it sees. Two things are left open
+  because no port shows them: the cycle in which a pass opens, anywhere between the setup phase of its START
+  write and the response, and the cycles in which a held partial quotient is added. TREADY is therefore open to
+  both values in about 25 cycles around each START, and in 181 other cycles of release 1.2's runs, where an
+  add hides behind a waiting quotient (159 of them in the ``backpressure`` run). It is fixed in every other
+  cycle. On the mutant every run of releases 1.0 and 1.2 fails one cycle after the pass's first beat (``c1``:
+  "s_axis_pq_tready is 0 where the buffers give 1 (1 of 768 taken, 0 sent)"), and both releases pass without it.
 - The three unproved mutants stay listed as survivors. By reasoning, the early chain load reloads the value that
   the register takes after the freeze, the parity tag reaches only the result tag of t values, which no store
   reads, and the odd take only shortens DONE. None of this is a proof. The even chain register also drives the
   prefix SRAMs' write data, so a proof at the SRAM pins may fail during a freeze even where no port shows it.
   ``make mutant-proofs`` fails on these three until the checker decides.
+
+With the TREADY check, ``signoff run --only mutants --seed 2`` on the sources of release 1.2 catches 26 of 30
+over all modules, at the bar, and 20 of 20 in control. The four survivors are the port reset bypass, the early
+chain load, the parity tag and the frame counter. The sign-off draw stays at 27 of 30 and 18 of 20.

@@ -814,6 +814,166 @@ module hornsea_dqc_tb;
     end
   end
 
+  // PARTIAL-QUOTIENT TREADY
+  // The ports leave two things open: the cycle in which a pass opens after its START write, and the cycles in
+  // which a held partial quotient is added, which wait for the inverter. The bench therefore keeps every state of
+  // the buffers that the ports allow so far, and fails when none of them gives the TREADY that it sees.
+  localparam int PQ_STATES = 72;       // pass open, beats buffered, one held, quotients waiting, TREADY
+  localparam int PQ_OPEN_STATES = 36;  // the upper half, with the pass open
+
+  bit [PQ_STATES-1:0] pq_states;
+  int unsigned pq_rule_taken = 0;      // partial quotients taken in this pass
+  int unsigned pq_rule_sent = 0;       // quotients transferred in this pass
+  int unsigned pq_rule_limit = 0;
+  bit pq_rule_pass = 1'b0;             // started and not past its last quotient
+  bit pq_rule_opening = 1'b0;          // START written, the pass may open in any cycle
+  bit pq_rule_ready_before = 1'b0;     // m_axis_q_tready in the cycle before
+  bit start_setup_seen = 1'b0;
+  bit start_answer_seen = 1'b0;
+  bit start_refused = 1'b0;
+  bit start_in_access = 1'b0;
+
+  function automatic int pq_state(input int active, input int buffered, input int held, input int waiting,
+                                  input int ready);
+    return (((active * 3 + buffered) * 2 + held) * 3 + waiting) * 2 + ready;
+  endfunction
+
+  function automatic bit [PQ_STATES-1:0] pq_states_with(input bit [PQ_STATES-1:0] states, input bit active);
+    bit [PQ_STATES-1:0] kept;
+    kept = '0;
+    for (int index = 0; index < PQ_STATES; index++) begin
+      if (states[index] && (index >= PQ_OPEN_STATES) == active) begin
+        kept[index] = 1'b1;
+      end
+    end
+    return kept;
+  endfunction
+
+  // START writes on the bus
+  always @(posedge pclk) begin : start_monitor
+    if (!presetn) begin
+      start_in_access = 1'b0;
+    end else if (psel && !penable && pwrite && paddr == ADDR_CTRL && pwdata[0] && pstrb == 4'b1111) begin
+      start_in_access = 1'b1;
+      start_setup_seen = 1'b1;
+    end else if (start_in_access && pready) begin
+      start_in_access = 1'b0;
+      start_refused = pslverr;
+      start_answer_seen = 1'b1;
+    end
+  end
+
+  always @(posedge clk) begin : pq_ready_rule
+    bit [PQ_STATES-1:0] next_states;
+    bit accept;
+    bit frozen;
+    bit sent;
+    bit may_be_0;
+    bit may_be_1;
+    int buffered_after;
+    int held_after;
+    int waiting_after;
+    int ready_after;
+    bit move;
+
+    if (!rst_n) begin
+      pq_states = '0;
+      pq_states[pq_state(0, 0, 0, 0, 0)] = 1'b1;
+      pq_rule_taken = 0;
+      pq_rule_sent = 0;
+      pq_rule_pass = 1'b0;
+      pq_rule_opening = 1'b0;
+      pq_rule_ready_before = 1'b0;
+      start_setup_seen = 1'b0;
+      start_answer_seen = 1'b0;
+    end else begin
+      // START
+      if (start_setup_seen) begin
+        start_setup_seen = 1'b0;
+        if (!pq_rule_pass) begin
+          pq_rule_opening = 1'b1;
+          pq_rule_taken = 0;
+          pq_rule_sent = 0;
+          pq_rule_limit = pq_total;
+        end
+      end
+      if (start_answer_seen) begin
+        start_answer_seen = 1'b0;
+        if (pq_rule_opening) begin
+          pq_rule_opening = 1'b0;
+          pq_rule_pass = !start_refused;
+          pq_states = pq_states_with(pq_states, !start_refused);
+        end
+      end
+
+      // states that give this cycle's TREADY and TVALID
+      may_be_0 = 1'b0;
+      may_be_1 = 1'b0;
+      for (int index = 0; index < PQ_STATES; index++) begin
+        if (pq_states[index] && ((index / 2) % 3 != 0) == m_axis_q_tvalid) begin
+          may_be_0 |= index % 2 == 0;
+          may_be_1 |= index % 2 == 1;
+        end
+        if ((index % 2) != s_axis_pq_tready || ((index / 2) % 3 != 0) != m_axis_q_tvalid) begin
+          pq_states[index] = 1'b0;
+        end
+      end
+      if (checks_on && pq_states == '0) begin
+        if (!may_be_0 && !may_be_1) begin
+          fail($sformatf("m_axis_q_tvalid is %b, which no state of the output stage gives", m_axis_q_tvalid));
+        end else begin
+          fail($sformatf("s_axis_pq_tready is %b where the buffers give %s (%0d of %0d taken, %0d sent)",
+                         s_axis_pq_tready, may_be_1 ? "1" : "0", pq_rule_taken, pq_rule_limit, pq_rule_sent));
+        end
+      end
+
+      // next states, with or without an add
+      accept = s_axis_pq_tvalid && s_axis_pq_tready;
+      frozen = m_axis_q_tvalid && !pq_rule_ready_before;
+      sent = m_axis_q_tvalid && m_axis_q_tready;
+      next_states = '0;
+      for (int active = 0; active < 2; active++) begin
+        for (int buffered = 0; buffered < 3; buffered++) begin
+          for (int held = 0; held < 2; held++) begin
+            for (int waiting = 0; waiting < 3; waiting++) begin
+              for (int add = 0; add < 2; add++) begin
+                if ((pq_states[pq_state(active, buffered, held, waiting, 0)]
+                     || pq_states[pq_state(active, buffered, held, waiting, 1)])
+                    && (add == 0 || (held == 1 && waiting < 2 && !frozen))) begin
+                  move = buffered != 0 && (held == 0 || add == 1) && !frozen;
+                  buffered_after = buffered - int'(move) + int'(accept);
+                  held_after = move ? 1 : (add == 1 ? 0 : held);
+                  waiting_after = waiting - int'(sent) + add;
+                  ready_after = int'(active == 1 && pq_rule_taken + int'(accept) < pq_rule_limit
+                                     && buffered_after <= 1);
+                  next_states[pq_state(active, buffered_after, held_after, waiting_after, ready_after)] = 1'b1;
+                  if (pq_rule_opening && active == 0) begin
+                    next_states[pq_state(1, buffered_after, held_after, waiting_after, ready_after)] = 1'b1;
+                  end
+                end
+              end
+            end
+          end
+        end
+      end
+      pq_states = next_states;
+
+      // counts and the end of the pass
+      pq_rule_taken += int'(accept);
+      pq_rule_sent += int'(sent);
+      if (pq_rule_pass && pq_rule_sent >= pq_rule_limit) begin
+        pq_rule_pass = 1'b0;
+        for (int index = PQ_OPEN_STATES; index < PQ_STATES; index++) begin
+          if (pq_states[index]) begin
+            pq_states[index - PQ_OPEN_STATES] = 1'b1;
+            pq_states[index] = 1'b0;
+          end
+        end
+      end
+      pq_rule_ready_before = m_axis_q_tready;
+    end
+  end
+
   // APB MONITOR
   always @(posedge pclk) begin
     if (checks_on) begin
