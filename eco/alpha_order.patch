@@ -1,15 +1,14 @@
 diff --git a/design.json b/design.json
-index 7e5d76c..847d023 100644
+index 7e5d76c..55d203f 100644
 --- a/design.json
 +++ b/design.json
-@@ -49,7 +49,9 @@
+@@ -49,7 +49,8 @@
        "+test=pq_starve",
        "+test=inverse_carry",
        "+test=resets",
 -      "+test=apb"
 +      "+test=apb",
-+      "+test=alpha_order",
-+      "+test=alpha_order_pass"
++      "+test=alpha_order"
      ]
    },
    "spec": "doc/plan.rst",
@@ -198,7 +197,7 @@ index 1208e22..d187a27 100644
    TIELOx1_ASAP7_75t_L bit3_low (.L (revision[3]));
    TIEHIx1_ASAP7_75t_L bit4_high (.H ());
 diff --git a/tb/hornsea_dqc_tb.sv b/tb/hornsea_dqc_tb.sv
-index e905555..ff79280 100644
+index 510d95b..547a97b 100644
 --- a/tb/hornsea_dqc_tb.sv
 +++ b/tb/hornsea_dqc_tb.sv
 @@ -39,6 +39,7 @@ module hornsea_dqc_tb;
@@ -209,7 +208,7 @@ index e905555..ff79280 100644
    localparam logic [31:0] P_WORD = 32'h7800_0001;
  
    // TIMING
-@@ -1050,6 +1051,7 @@ module hornsea_dqc_tb;
+@@ -1054,6 +1055,7 @@ module hornsea_dqc_tb;
    } apb_request_t;
  
    apb_request_t apb_requests [$];
@@ -217,7 +216,7 @@ index e905555..ff79280 100644
    int unsigned apb_posted = 0;
    int unsigned apb_answered = 0;
    logic [31:0] apb_answer_data = '0;
-@@ -1147,10 +1149,28 @@ module hornsea_dqc_tb;
+@@ -1151,10 +1153,28 @@ module hornsea_dqc_tb;
          fail($sformatf("%s returned unknown bits", apb_text(request)));
        end
        apb_judge(request);
@@ -246,7 +245,7 @@ index e905555..ff79280 100644
    task automatic apb_post(input bit write, input logic [11:0] address, input logic [31:0] data,
                            input logic [3:0] strobe, input apb_check_t check, input logic [31:0] expected);
      int unsigned ticket;
-@@ -1183,10 +1203,28 @@ module hornsea_dqc_tb;
+@@ -1187,10 +1207,28 @@ module hornsea_dqc_tb;
      data = apb_answer_data;
    endtask
  
@@ -275,7 +274,7 @@ index e905555..ff79280 100644
    task automatic apb_read_refused(input logic [11:0] address);
      apb_post(1'b0, address, '0, 4'b0000, APB_REFUSED, '0);
    endtask
-@@ -1203,6 +1241,7 @@ module hornsea_dqc_tb;
+@@ -1207,6 +1245,7 @@ module hornsea_dqc_tb;
  
    task automatic core_reset(input real length_ns);
      rst_n = 1'b0;
@@ -283,7 +282,7 @@ index e905555..ff79280 100644
      armed = 1'b0;
      core_reset_seen = 1'b1;
      pass_busy = 1'b0;
-@@ -2066,7 +2105,7 @@ module hornsea_dqc_tb;
+@@ -2070,7 +2109,7 @@ module hornsea_dqc_tb;
      wait_until_quotients(128);
      apb_write(ADDR_ERROR, ERR_ROW_TLAST);
      apb_read(ADDR_ERROR, data);
@@ -292,7 +291,7 @@ index e905555..ff79280 100644
        fail($sformatf("ERROR %h after clearing ROW_TLAST with every row in, expected PQ_RANGE alone", data));
      end
      expected_errors &= ~ERR_ROW_TLAST;
-@@ -2094,11 +2133,259 @@ module hornsea_dqc_tb;
+@@ -2098,11 +2137,259 @@ module hornsea_dqc_tb;
      $display("START refused with %s", what);
    endtask
  
@@ -552,12 +551,14 @@ index e905555..ff79280 100644
      stimulus = new(random_word(RNG_PHASE) ^ 32'h5A5A_0F0F);
      $display("test %s, seed %0d, clk period %0.3f ns", test_name, seed, period_ns);
  
-@@ -2120,6 +2407,8 @@ module hornsea_dqc_tb;
+@@ -2124,6 +2411,10 @@ module hornsea_dqc_tb;
        "inverse_carry": test_inverse_carry();
        "resets": test_resets();
        "apb": test_apb();
-+      "alpha_order": test_alpha_order();
-+      "alpha_order_pass": test_alpha_order_pass();
++      "alpha_order": begin
++        test_alpha_order();
++        test_alpha_order_pass();
++      end
        default: fail($sformatf("unknown test '%s'", test_name));
      endcase
  
