@@ -63,7 +63,7 @@ metal-final: metal-stage metal-synth
 # The used and free spare cells over the layout, for the run records.
 metal-picture: metal-final
 	@QT_QPA_PLATFORM=offscreen FLOW_HOME=$(FLOW_HOME) LAYOUT_DEF=$(METAL_LAYOUT)/final.def \
-	  LAYOUT_PNG=$(METAL_LAYOUT)/final_spare.png METAL_SUMMARY=$(METAL_LAYOUT)/metal.json \
+	  LAYOUT_PNG=$(METAL_LAYOUT)/final_spare.png METAL_SUMMARY=$(METAL_LAYOUT)/metal.json LAYOUT_RESOLUTION=0.3 \
 	  $(OPENROAD) -no_init -exit flow/picture_spare.tcl > $(METAL_LAYOUT)/final_spare.log 2>&1 \
 	  || { tail -20 $(METAL_LAYOUT)/final_spare.log; exit 1; }
 

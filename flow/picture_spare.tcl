@@ -107,7 +107,9 @@ proc draw_spares {} {
   gui::set_display_controls "Misc/Scale bar" visible true
 
   set resolution [expr {[info exists ::env(LAYOUT_RESOLUTION)] ? $::env(LAYOUT_RESOLUTION) : 0.2}]
-  save_image -resolution $resolution -area [list -10 -10 [expr {$right + 90}] [expr {$top + 4}]] $::env(LAYOUT_PNG)
+  # The labels keep their size in pixels, so a coarser picture needs a wider margin for them.
+  set margin [expr {90 * max(1.0, $resolution / 0.2)}]
+  save_image -resolution $resolution -area [list -10 -10 [expr {$right + $margin}] [expr {$top + 4}]] $::env(LAYOUT_PNG)
 }
 
 # The viewer only warns when the image cannot be written
