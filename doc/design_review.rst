@@ -261,3 +261,33 @@ findings. Rows V1 to V4 are findings on release 1.1 and its records.
        with patch.json, release 1.2's with spare.json, which flow/spare.tcl generates.
      - tests/frozen_except_bad.sh (a dropped and an extra entry fail), in ``make eco-checks`` and
        ``make spare-checks``
+   * - T1
+     - Sign-off of release 1.2 reads three scan inputs at FF under the 5 ps hold margin in both modes:
+       ``u_inverter.u_expand.operand_valid[0]`` at +4.4 ps, ``spare_c08_flop1`` and
+       ``u_inverter.u_expand.select_cycle[4]`` at +4.8 ps. Lifting the first alone leaves the block at +4.8 ps,
+       and the stage's own extraction read ``spare_c08_flop1/SI`` 0.7 ps better than sign-off.
+     - medium
+     - The metal-only stage routes each of the three links through a spare buffer or inverter pair beside it
+       (``spare_c14_buf``, ``spare_c08_buf``, ``spare_c14_inv0`` and ``inv1``), and the result is judged on
+       sign-off's figures in both modes: +18.2, +17.7 and +21.5 ps.
+     - sign-off's hold at FF in both modes on the release 1.3 layout (no end under 5 ps, the worst +5.3 ps),
+       and the list of ends before and after in runs/16
+   * - T2
+     - In release 1.2 the AO22 ``u_regfile.u_revision.leg6`` drives D of ``rsp_read_data[6]``. A gate between
+       them would make a spare drive D, and the revision check would report bit 6 as not driven by its leg.
+     - medium
+     - The new read leg enters on the AO22's A1 input, the base side, through an AOI22 and an inverter in
+       cluster c26, so D stays driven by the leg and an ID read still takes the tie.
+     - ``make check-revision`` with 0x04 on the release 1.3 layout (in ``make metal-checks``)
+   * - T3
+     - Bit 6 of the ERROR word reads 0 in release 1.2, so its base cone has no ERROR term and no mask. A leg of
+       the bare flag would load 1 on the write of 0x40 that clears it, return bit 6 on a refused read with
+       PSLVERR, and change the register in cycles with no take.
+     - medium
+     - The leg carries the take and the read (the revision select's ``select_high``), address bits 11:2 at
+       0x003 (a base decode) and bits 1:0 at 0, which also makes the read a mapped one that is never refused.
+       The fix takes 23 gates and three flops from clusters c30, c33, c50 and c26, with the spare buffer of
+       c50 driving the long net to c26.
+     - ``equiv`` and ``rtl`` on the release 1.3 layout; the stage's own simulation check before routing
+       (tests/metal_check_bad.sh); ``alpha_order`` reads ERROR with the flag set after a refused read, after a
+       write of 0x40 and after a partial-strobe write

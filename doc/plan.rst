@@ -767,12 +767,149 @@ tests/revision_check_bad.sh sees it fail on a layout whose bit 1 is folded.
 Metal-only ECO stage
 ~~~~~~~~~~~~~~~~~~~~
 
-flow/metal.tcl takes a list of net edits (eco/revision_04.edits), each of which moves an input pin of a cell in
-the layout, spares included, onto the net of an output pin. A driver whose output is open gets a net of its own,
-and a net that keeps only its driver stays. Only the touched nets are
-routed again; no cell and no fill moves, and the stage stops if one does. The next functional fix uses the same
-stage, with a patch in eco/ for its RTL and bench. Before release 1.2 was released, the stage raised the revision
-to 0x04 on its layout as a trial, recorded in runs/ and not released.
+flow/metal.tcl takes a list of net edits, each of which moves an input pin of a cell in the layout, spares
+included, onto the net of an output pin. A driver whose output is open gets a net of its own, and a net that
+keeps only its driver stays. Only the touched nets are routed again; no cell and no fill moves, and the stage
+stops if one does. A functional fix uses the same stage, with a patch in eco/ for its RTL and bench. Before
+release 1.2 was released, the stage raised the revision to 0x04 on its layout as a trial (run 14), which was
+recorded and not released. Its edit list and configuration were retired with release 1.3, which takes revision
+04, so that no two layouts that the tree builds read the same ID.
+
+Release 1.3: a metal-only functional fix
+----------------------------------------
+
+Release 1.3 adds ERROR bit 6 ALPHA_ORDER (doc/interface.rst, section Register map) and reads ID 0x44514304. It is
+built by wiring alone on the routed layout of release 1.2. Every cell, fill cell and power shape stays, and so
+do the M8, M9, V7 and V8 shapes, so the chip takes new masks for M1 to M7 and V1 to V6 only. The RTL change is
+eco/alpha_order.patch, applied after the release 1.2 patches, and the layout change is the edit list
+eco/alpha_order.edits, which flow/metal.tcl applies.
+
+Logic
+~~~~~
+
+The flag needs three state bits: limb 0 staged, limb 2 staged and the flag. They sit on the ungated ``clk`` and
+clear synchronously from the core reset, like the other ERROR flags, because a spare flop has no reset pin. The
+RTL is written the way the spares build it, so that the equivalence checks compare like with like:
+
+- ``alpha_low_staged`` becomes ``!limb[0]`` on an accepted ALPHA write of limb 0 or 1, and holds otherwise;
+  ``alpha_high_staged`` does the same for limbs 2 and 3;
+- ``alpha_order`` sets on an accepted write of limb 1 (3) while its staging bit is 0, and clears on an accepted
+  ERROR write with data bit 6 at 1, a set in the same cycle winning;
+- bit 6 of the ERROR word reads the flag.
+
+The gates take their inputs from base nets that the fix finds by simulating the release 1.2 netlist with random
+register values: the accepted ALPHA write (``_105196_/Y``), the accepted ERROR write (``_105139_/Y``), write data
+bit 6 (``_069053_/Y``), the limb bits in both polarities, the active-high core reset (``rebuffer2117/Y``), and a
+decode of address bits 11:2 at 0x003 (``eco11_229/Y``) that the release 1.1 patch left. The read leg needs the
+take, a read, no refusal and address 0x00C (finding T3 of doc/design_review.rst). The take and the read come from
+the revision select's ``select_high`` net, bits 11:2 from the base decode, and bits 1:0 from the address
+registers, whose 0 also makes the read a mapped one, which is never refused. The leg joins the base cone on the
+A1 input of ``u_regfile.u_revision.leg6``, so that the AO22 still drives D of ``rsp_read_data[6]`` and an ID read
+still takes the tie (finding T2).
+
+Spares used
+~~~~~~~~~~~
+
+The four clusters within 25 um of wire of the response registers hold four NAND2 and four NOR2, too few for the
+fix, so the staging and flag logic sits in the ring next to the register file, beside the address and write data
+registers of the bridge, and only the read leg sits beside the response registers. AOI22, OAI22 and XOR2 stand in
+for the missing kinds where one input pair is tied. All three flops hang directly on a ``clk`` leaf.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cluster
+     - Cells used
+     - Logic
+   * - c30
+     - flop0, NAND2, two INV, OAI22, NOR2, AOI22, XOR2
+     - limb 0 staging; the set term of both pairs
+   * - c33
+     - flop0, NAND2, two INV, OAI22, NOR2
+     - limb 2 staging
+   * - c50
+     - flop0, INV, NAND2, AOI22, OAI22 (as a NOR2), NOR2, BUF
+     - the flag, its clear, and the flag at address 0x00C
+   * - c26
+     - NAND2, two INV, NOR2, AOI22
+     - the read leg into ``leg6``
+   * - c14, c08
+     - two BUF, two INV
+     - hold links
+
+That is 23 gates and three flops for the fix and four cells for the hold links, 30 spare cells in all. The BUF
+of c50 is the only repeater: it drives the 32.5 um net south to c26, the longest net that a spare drives. The
+longest touched net is a base net, the limb 0 register's inverted output, which now reaches c30 and c33 (69.5 um).
+
+Base pins reconnected
+~~~~~~~~~~~~~~~~~~~~~
+
+Apart from spare pins, the edits move six base pins: ``leg6``'s A1 onto the new leg, the B1 pins of ``leg0``,
+``leg1`` and ``leg2`` onto the other tie cell of their pairs for revision 04, and the scan inputs of
+``u_inverter.u_expand.operand_valid[0]`` and ``u_inverter.u_expand.select_cycle[4]``, which the hold links below
+lengthen. The scan input of ``spare_c08_flop1`` moves as well. 64 edits touch 61 nets, and only those are routed
+again.
+
+New paths
+~~~~~~~~~
+
+Sign-off's figures on the release 1.3 layout, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - End
+     - Setup at SS, from the APB hold registers (crossing bound)
+     - Setup at SS, from ``clk`` registers
+     - Hold at FF
+   * - ``spare_c30_flop0/D``
+     - +231.2
+     - +311.6
+     - +44.1
+   * - ``spare_c33_flop0/D``
+     - +210.7
+     - +294.0
+     - +50.5
+   * - ``spare_c50_flop0/D``
+     - +141.1
+     - +202.3
+     - +39.3
+   * - ``u_regfile.rsp_read_data[6]/D``
+     - +135.6
+     - +415.5
+     - +70.2
+
+The crossing bound is the 943 ps maximum delay from the APB hold registers, as for every other register that the
+request's data reaches. Shift mode gives the same hold figures and ample setup. No exception is added.
+
+Hold repair
+~~~~~~~~~~~
+
+Release 1.2 left three scan inputs under the 5 ps hold margin at FF in both modes (finding T1). Each link now runs
+through a spare buffer or inverter pair beside it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Scan input
+     - Release 1.2
+     - Release 1.3
+     - Spare
+   * - ``u_inverter.u_expand.operand_valid[0]``
+     - +4.4
+     - +18.2
+     - ``spare_c14_buf``
+   * - ``spare_c08_flop1``
+     - +4.8
+     - +17.7
+     - ``spare_c08_buf``
+   * - ``u_inverter.u_expand.select_cycle[4]``
+     - +4.8
+     - +21.5
+     - ``spare_c14_inv0``, ``spare_c14_inv1``
+
+No end reads under 5 ps at FF in either mode. The worst is +5.3 ps at the scan input of
+``u_inverter.u_inverse.instruction[11]``.
 
 Verification
 ------------
