@@ -67,7 +67,8 @@ $(EQ_DIR)/passed: $(STAMPS)/eq
 	$(SYNTH) ref --top $(TOP) --ignore-assertions $(addprefix --lib ,$(EQ_LIBS) $(EQ_MACRO_LIBS)) --remove-port scan_out \
 	  --findings $(EQ_DIR)/in/ref.findings -o $(EQ_DIR)/in/ref.v $(RTL_FILES) > $(EQ_DIR)/ref.log 2>&1 \
 	  || { tail -20 $(EQ_DIR)/ref.log; exit 1; }
-	EQ_DATABASE=$(EQ_DATABASE) EQ_NETLIST=$(EQ_DIR)/in/net.v $(PNR) -exit -no_init $(EQ_NETLIST_SCRIPT) > $(EQ_DIR)/netlist.log 2>&1 \
+	EQ_DATABASE=$(EQ_DATABASE) EQ_NETLIST=$(EQ_DIR)/in/net.v EQ_RENAME=$(EQ_RENAME) $(PNR) -exit -no_init $(EQ_NETLIST_SCRIPT) \
+	  > $(EQ_DIR)/netlist.log 2>&1 \
 	  || { tail -20 $(EQ_DIR)/netlist.log; exit 1; }
 	cp -r $(SYNTH_DIR)/hints $(EQ_DIR)/in/hints
 	sed -e 's|@TOP@|$(TOP)|g' -e 's|@THREADS@|$(THREADS)|g' \
