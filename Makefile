@@ -67,7 +67,7 @@ $(STAMPS)/bench: FORCE
 	$(call stamp,$(BENCH_SOURCES) $(DESIGN),"$(TOOL_VERSIONS)" "$(shell verilator --version)")
 
 $(STAMPS)/eq: FORCE
-	$(call stamp,$(EQ_DATABASE) $(SYNTH_NETLIST) $(RTL_FILES) $(EQ_JOB) $(EQ_NETLIST_SCRIPT),"$(TOOL_VERSIONS)" "$(LIB_DIR)")
+	$(call stamp,$(EQ_DATABASE) $(SYNTH_NETLIST) $(RTL_FILES) $(EQ_JOB) $(EQ_NETLIST_SCRIPT) $(EQ_RENAME),"$(TOOL_VERSIONS)" "$(LIB_DIR)")
 
 FORCE:
 

@@ -19,8 +19,8 @@ METAL_MAKE = $(MAKE) --no-print-directory BUILD=$(METAL_DIR) DESIGN=$(METAL_DESI
   SPARE_COVERAGE_ARGS="--used $(METAL_LAYOUT)/metal.json --report-bounds" \
   LAYOUT_CHECKS="check-revision check-spare-coverage check-frozen-except" LAYOUT_CHECK_TESTS="$(STAGE_CHECK_TESTS) $(METAL_CHECK_TESTS)"
 
-.PHONY: metal-src metal-synth metal-stage metal-final metal-picture metal-checks metal-leakage metal-handoff \
-  metal-handoff-check
+.PHONY: metal-src metal-synth metal-stage metal-final metal-picture metal-checks metal-test-checks metal-leakage \
+  metal-handoff metal-handoff-check
 
 ifeq ($(BUILD),build)
 
@@ -69,6 +69,10 @@ metal-picture: metal-final
 
 metal-checks: metal-final
 	@$(METAL_MAKE) checks
+
+# The own checks' bad-input tests on this layout.
+metal-test-checks: metal-final
+	@$(METAL_MAKE) test-checks
 
 metal-leakage: metal-final
 	@$(METAL_MAKE) check-leakage

@@ -17,7 +17,7 @@ ECO_FINAL_INPUTS = $(ECO_LAYOUT)/7_patch.odb flow/final.tcl $(EXTRACTION_RULES) 
 ECO_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO_DIR) DESIGN=$(ECO_DESIGN) CONFIG=$(ECO_CONFIG) \
   CHECKS_DIR=$(ECO_CHECKS_DIR) SIGNOFF_DIR=$(ECO_SIGNOFF_DIR) POWER_CONFIG=$(ECO_CONFIG) \
   FINAL_INPUTS="$(ECO_FINAL_INPUTS)" SCAN_CHAINS=$(ECO_LAYOUT)/scan_chains.txt \
-  LAYOUT_CHECKS=check-frozen-except LAYOUT_CHECK_TESTS=tests/frozen_except_bad.sh
+  LAYOUT_CHECKS=check-frozen-except LAYOUT_CHECK_TESTS="tests/frozen_except_bad.sh $(PATCH_CHECK_TESTS)"
 
 # The final DEF of release 1.0 (run 08).
 BASE_LAYOUT := build/layout

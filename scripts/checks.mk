@@ -27,7 +27,9 @@ CHECK_TARGETS := check-four-state check-scan-shift check-slvt-share check-utiliz
   check-idle-ratio check-stall-paths check-stall-runs check-equivalence $(LAYOUT_CHECKS)
 STAGE_CHECK_TESTS := tests/revision_check_bad.sh tests/spare_coverage_bad.sh tests/frozen_except_bad.sh
 METAL_CHECK_TESTS := tests/metal_check_bad.sh
-CHECK_TESTS := $(filter-out $(STAGE_CHECK_TESTS) $(METAL_CHECK_TESTS),$(wildcard tests/*_bad.sh)) $(LAYOUT_CHECK_TESTS)
+PATCH_CHECK_TESTS := tests/patch_check_bad.sh
+CHECK_TESTS := $(filter-out $(STAGE_CHECK_TESTS) $(METAL_CHECK_TESTS) $(PATCH_CHECK_TESTS),$(wildcard tests/*_bad.sh)) \
+  $(LAYOUT_CHECK_TESTS)
 
 CHECKS_ENV = FLOW_HOME=$(FLOW_HOME) PLATFORM_DIR=$(PLATFORM_DIR) CHECK_THREADS=$(CHECK_THREADS) \
   CHECK_DEF=$(FINAL_DEF) CHECK_SPEF=$(CHECK_SPEF) SIM4=$(SIM4) OPENROAD=$(OPENROAD) CELL_MODELS=$(CELL_MODELS)
@@ -66,9 +68,17 @@ $(CHECK_SPEF): $(FINAL_DEF) scripts/extract.tcl scripts/read_layout.tcl
 # proves the final netlist against the RTL at every output and macro pin, as it does the placed one in CI.
 .PHONY: check-equivalence
 
-check-equivalence:
+# On a metal-only layout the spare flops that build registers are read under the registers' names.
+METAL_SUMMARY := $(wildcard $(LAYOUT_DIR)/metal.json)
+EQ_NAMES := $(if $(METAL_SUMMARY),$(CHECKS_DIR)/eq_names.txt)
+
+$(CHECKS_DIR)/eq_names.txt: $(METAL_SUMMARY) $(SYNTH_NETLIST) scripts/eq_names.py
+	@mkdir -p $(@D)
+	python3 scripts/eq_names.py --summary $(METAL_SUMMARY) --netlist $(SYNTH_NETLIST) --output $@
+
+check-equivalence: $(EQ_NAMES)
 	@$(MAKE) --no-print-directory -f $(CHECKS_MAKEFILE) eq EQ_DATABASE=$(LAYOUT_DIR)/6_eco.odb EQ_DIR=$(CHECKS_DIR)/eq_final \
-	  STAMPS=$(CHECKS_DIR)/stamps
+	  STAMPS=$(CHECKS_DIR)/stamps EQ_RENAME=$(EQ_NAMES)
 
 # FOUR-STATE SIMULATION
 check-four-state: check-four-state-rtl check-four-state-netlist
@@ -262,9 +272,9 @@ TEST_ENV = $(CHECKS_ENV) CHECKS_DIR=$(CHECKS_DIR) LAYOUT_DIR=$(LAYOUT_DIR) SIGNO
   FINAL_NETLIST=$(FINAL_NETLIST) SCAN_CHAINS=$(SCAN_CHAINS) SYNTH_NETLIST=$(SYNTH_NETLIST) FUNC_SDC=$(FUNC_SDC) \
   CHECK_SDC=$(FUNC_SDC) RTL_FILES="$(RTL_FILES)" BENCH_FILES="$(BENCH_FILES)" BENCH_TOP=$(BENCH_TOP) PERIOD_NS=$(PERIOD_NS) \
   REVISION=$(REVISION) FROZEN_CONFIG=$(FROZEN_CONFIG) FROZEN_SUMMARY=$(FROZEN_SUMMARY) \
-  SPARE_COVERAGE_ARGS="$(SPARE_COVERAGE_ARGS)"
+  SPARE_COVERAGE_ARGS="$(SPARE_COVERAGE_ARGS)" EQ_NAMES=$(EQ_NAMES)
 
-test-checks: $(FINAL_NETLIST) $(FINAL_DEF) $(SCAN_CHAINS) $(SYNTH_NETLIST) $(CHECK_SPEF) $(CELL_MODELS)
+test-checks: $(FINAL_NETLIST) $(FINAL_DEF) $(SCAN_CHAINS) $(SYNTH_NETLIST) $(CHECK_SPEF) $(CELL_MODELS) $(EQ_NAMES)
 	@mkdir -p $(CHECKS_DIR)
 	@failed=0; \
 	for test in $(CHECK_TESTS); do \

@@ -14,3 +14,21 @@ ${MAKE:-make} --no-print-directory eq BUILD=build/eco DESIGN=build/eco/design.js
 status=$?
 grep -E 'Verdict' "$bad_dir/check.log"
 [ $status -ne 0 ] && grep -q 'Verdict: NOT-EQUIVALENT' "$bad_dir/check.log"
+[ $? -eq 0 ] || exit 1
+
+# SWAPPED NAMES
+# On a metal-only layout, the two staging flops read under each other's register names. The proof must not pass.
+if [ -n "${EQ_NAMES:-}" ]; then
+  [ -s "$EQ_NAMES" ] || { echo "no $EQ_NAMES"; exit 1; }
+  build=$(dirname "${LAYOUT_DIR:-build/metal/layout}")
+  awk '$2 ~ /alpha_low_staged/ { low = $1 } $2 ~ /alpha_high_staged/ { high = $1 } { line[NR] = $0; spare[NR] = $1 }
+    END { if (!low || !high) exit 1
+          for (i = 1; i <= NR; i++) { s = line[i]; if (spare[i] == low) sub(low, high, s); else if (spare[i] == high) sub(high, low, s); print s } }' \
+    "$EQ_NAMES" > "$bad_dir/swapped_names.txt" || { echo "no staging flops in $EQ_NAMES"; exit 1; }
+  ${MAKE:-make} --no-print-directory eq BUILD="$build" DESIGN="$build/design.json" EQ_DATABASE="$build/layout/6_eco.odb" \
+    EQ_DIR="$bad_dir/eq_swapped" STAMPS="$bad_dir/stamps_swapped" EQ_RENAME="$bad_dir/swapped_names.txt" \
+    > "$bad_dir/swapped.log" 2>&1
+  status=$?
+  grep -E 'Verdict' "$bad_dir/swapped.log" | cut -c1-160
+  [ $status -ne 0 ] && ! grep -q 'Verdict: EQUIVALENT' "$bad_dir/swapped.log"
+fi
