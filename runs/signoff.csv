@@ -35,6 +35,24 @@ hornsea_dqc_eco,setup_slack_ns,0.03789
 hornsea_dqc_eco,synth_cells,58046
 hornsea_dqc_eco,timed_endpoints,40818
 hornsea_dqc_eco,wire_length_um,429739
+hornsea_dqc_metal,bench_cycles_per_row,12
+hornsea_dqc_metal,bench_idle_end_ns,6753.8
+hornsea_dqc_metal,bench_idle_start_ns,2981.8
+hornsea_dqc_metal,bench_load_end_ns,20417.4
+hornsea_dqc_metal,bench_load_start_ns,11726.7
+hornsea_dqc_metal,cell_area_um2,9802.64
+hornsea_dqc_metal,core_area_um2,28612.5
+hornsea_dqc_metal,die_area_um2,29393.4
+hornsea_dqc_metal,excepted_endpoints,2860
+hornsea_dqc_metal,exceptions,17
+hornsea_dqc_metal,hold_slack_ns,0.005278
+hornsea_dqc_metal,max_delays_ns,10.943
+hornsea_dqc_metal,period_ns,0.943
+hornsea_dqc_metal,power_mw,73.0831
+hornsea_dqc_metal,setup_slack_ns,0.034034
+hornsea_dqc_metal,synth_cells,57855
+hornsea_dqc_metal,timed_endpoints,41036
+hornsea_dqc_metal,wire_length_um,432976
 hornsea_dqc_rev04,bench_cycles_per_row,12
 hornsea_dqc_rev04,bench_idle_end_ns,6753.8
 hornsea_dqc_rev04,bench_idle_start_ns,2981.8
