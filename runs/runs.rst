@@ -157,6 +157,15 @@ Runs
      - 0
      - 0
      - 9,803
+   * - 16 (16_release_1_3_metal.rst)
+     - 9dd9c0e
+     - release 1.3: metal-only stage on the release 1.2 layout, whole sign-off with --record, SIGNOFF PASS, 0 cells added, removed, resized or moved
+     - +34.0 ps
+     - 0
+     - +5.3 ps
+     - 0
+     - 0
+     - 9,803
 
 WNS is setup at SS and hold at FF, from sign-off's own extraction where the run reached it. Cell area is
 sign-off's, without fill, decap and taps.
