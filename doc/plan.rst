@@ -782,7 +782,10 @@ Release 1.3 adds ERROR bit 6 ALPHA_ORDER (doc/interface.rst, section Register ma
 built by wiring alone on the routed layout of release 1.2. Every cell, fill cell and power shape stays, and so
 do the M8, M9, V7 and V8 shapes, so the chip takes new masks for M1 to M7 and V1 to V6 only. The RTL change is
 eco/alpha_order.patch, applied after the release 1.2 patches, and the layout change is the edit list
-eco/alpha_order.edits, which flow/metal.tcl applies.
+eco/alpha_order.edits, which flow/metal.tcl applies. Before routing, the stage compares its netlist with the
+resynthesized one on random values (flow/metal_check.py), each spare flop taking the state of the register that
+it builds, and stops on a difference. Sign-off's equivalence checks judge the result, and the project's own proof
+reads the three spare flops under their registers' names (scripts/eq_names.py).
 
 Logic
 ~~~~~
@@ -853,7 +856,7 @@ again.
 New paths
 ~~~~~~~~~
 
-Sign-off's figures on the release 1.3 layout, in ps:
+Sign-off's figures on the release 1.3 layout (run 16), in ps:
 
 .. list-table::
    :header-rows: 1
@@ -880,7 +883,8 @@ Sign-off's figures on the release 1.3 layout, in ps:
      - +70.2
 
 The crossing bound is the 943 ps maximum delay from the APB hold registers, as for every other register that the
-request's data reaches. Shift mode gives the same hold figures and ample setup. No exception is added.
+request's data reaches. In shift mode hold reads +39.3 to +70.2 ps at the same ends, and setup has over 9 ns to
+spare. No exception is added (run 16).
 
 Hold repair
 ~~~~~~~~~~~
