@@ -4,8 +4,28 @@ Integration notes
 Hornsea-DQC is handed to chip integration as a flat ASAP7 hard macro with its own clock trees and power grid.
 These notes give what the chip must provide and what it gets. Port behaviour is in doc/interface.rst. Figures
 are from the layout of release 1.0 (run 08 in runs/, layout of commit a84fb09, signed off) unless the text names
-another run; releases 1.1 (run 10) and 1.2 (run 13) change only those that their sections below give. SRAM timing and power rest on
+another run; releases 1.1 (run 10), 1.2 (run 13) and 1.3 (run 16) change only those that their sections below give. SRAM timing and power rest on
 the kit's typical-only SRAM models, so every figure that depends on them is an estimate.
+
+Release 1.3
+-----------
+
+Release 1.3 is a metal-only revision of the release 1.2 layout. Every cell, fill cell and power shape stays in
+place, and only signal wiring on M1 to M7 and V1 to V6 changed. A chip that integrated release 1.2 keeps its
+floorplan, pin connections, power feed and the abstract LEF, which is byte for byte that of releases 1.0 to 1.2.
+
+- Masks: only M1 to M7 and V1 to V6 are reissued. Every placement and every M8, M9, V7 and V8 shape of the GDS is
+  equal to release 1.2's (runs/16/layer_diff.txt).
+- Views: the chip takes the new GDS, netlist, SPEF, constraints and timing views together, and reruns its flat
+  timing with them. The views' port figures move by at most 0.18 ps against release 1.2's (release notes, Views).
+- Software: ID reads 0x44514304, revision 04. ERROR bit 6 ALPHA_ORDER (RW1C) flags an alpha load that wrote limb 1
+  (limb 3) with no limb 0 (limb 2) staged, and reads 0 before revision 04. Drivers should clear it with the other
+  flags after loading the alpha powers and treat a 1 as a load to repeat in order (doc/interface.rst).
+- Timing: sign-off run 16 passes with setup +34.0 ps at SS and hold +5.3 ps at FF. No end of the block is under
+  the 5 ps hold margin kept for flat timing, which release 1.2 missed at three scan inputs.
+- Test: the scan chains are those of release 1.2. Three scan links run through a spare buffer or inverter pair,
+  which keeps their polarity, and three spare flops now hold function while staying in their chains.
+- Power: 73.1 mW on the workload, static drop 2.45% (17.1 mV), idle ratio 10.59%, all as in release 1.2.
 
 Release 1.2
 -----------
@@ -23,7 +43,7 @@ byte that of releases 1.0 and 1.1. It takes the new GDS, netlist, SPEF, constrai
 - Power: sign-off reads 73.1 mW on the workload, and the static drop is 2.45% (17.1 mV). The idle ratio is 10.59% against 9.48% in release 1.1: the
   clocked spare flops and their clock buffers add 0.33 mW when the block idles.
 
-A later metal-only revision of the block (a fix made by rewiring spare cells, as the 0x04 trial did) keeps every
+A later metal-only revision of the block (a fix made by rewiring spare cells, as release 1.3 is) keeps every
 cell and fill in place and changes wiring on M1 to M7 only. For the chip that means:
 
 - the abstract LEF and the pins are unchanged, so the floorplan and the top's routing stand;

@@ -20,16 +20,178 @@ Release notes
      - f4d88c2
      - spare stage on the layout of 1.1, built by commit f4d88c2
      - 13, and 15 from a clean clone with ``--release``
+   * - 1.3
+     - 9dd9c0e
+     - metal-only stage on the layout of 1.2, built by commit 9dd9c0e
+     - 16, and 17 from a clean clone with ``--release``
 
 Each release is named by its commit. Release 1.0 was tagged ``v1.0`` only where it was made, and the landed
-history has no tag.
+history has no tag. Releases 1.0, 1.1 and 1.2 stay buildable from their commits and from any later one
+(``make spare-final`` rebuilds release 1.2, whose final DEF is run 15's, fd9dd5af90f6...). The RTL, flow
+scripts and constraints of release 1.0 are unchanged, ``make base`` rebuilds its layout and checks that the final
+DEF is run 08's (SHA-256 4cd6181c8fac...), and ``make eco-final`` rebuilds release 1.1's, whose final DEF is run
+10's (063dc197de53...).
+
+Release 1.3
+-----------
+
+Release 1.3 is release 1.2 with one functional fix, made by wiring alone on the routed layout of release 1.2.
+Every cell, fill cell and power shape of release 1.2 stays, and so do the M8, M9, V7 and V8 shapes. Its pins,
+outline, abstract, power grid and port budgets are those of release 1.2. The design is in doc/plan.rst, section
+Release 1.3: a metal-only functional fix, and the runs in runs/16_release_1_3_metal.rst and
+runs/17_release_1_3.rst.
+
+Change
+~~~~~~
+
+- ERROR bit 6 ALPHA_ORDER (RW1C) flags an alpha load that writes limb 1 (limb 3) with no limb 0 (limb 2) staged
+  since the last limb 1 (limb 3) or ``rst_n`` (doc/interface.rst, Register map). The word is still stored, and a
+  pass still runs.
+- ID reads 0x44514304 (revision 04).
+- The specification now states when ``s_axis_pq_tready`` is 1, and the bench holds every cycle to it.
+- No other port, register or stream timing changes.
+
+The RTL, model and bench change is eco/alpha_order.patch, applied after the three patches of release 1.2. It
+adds the ``alpha_order`` bench run, and three fault patches each fail it: the flag ignoring the limb 2 and 3
+pair, a write of 1 not clearing it, and the storing write not clearing the staging bit. The 0x04 trial of release
+1.2 (run 14) was retired, so revision 04 belongs to release 1.3 alone.
+
+Layout
+~~~~~~
+
+The metal-only stage (flow/metal.tcl) applies the 64 edits of eco/alpha_order.edits and routes the 61 nets that
+they touch. It builds the flag from 23 spare gates and three spare flops in clusters c30, c33, c50 and c26, joins
+the read leg on the A1 side of ``u_regfile.u_revision.leg6``, moves three revision legs to the other tie cell of
+their pairs, and routes the scan links of the three hold ends of release 1.2 through spare buffers or inverter
+pairs. Sign-off counts 0 cells added, removed, resized or moved, and 63 nets rerouted. Signal shapes changed on
+M1 to M7 and V1 to V6 only, and every placement and every M8, M9, V7 and V8 shape of the GDS is equal to release
+1.2's (runs/16/layer_diff.txt). Two builds, the main one and a clean clone, gave the same final DEF (SHA-256
+98bf77f99267...).
+
+Views
+~~~~~
+
+The abstract LEF is byte for byte release 1.2's. ``make metal-handoff-check`` passes, and against the views of
+release 1.2 the largest port changes are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Port group
+     - Figure
+     - Release 1.2 (ps)
+     - Release 1.3 (ps)
+   * - FF
+     - ``pwdata``
+     - setup
+     - 5,982.78
+     - 5,982.96
+   * - SS
+     - ``s_axis_row_tvalid``
+     - setup
+     - 384.39
+     - 384.56
+   * - SS
+     - ``m_axis_q_tvalid``
+     - clock to output
+     - 473.17
+     - 473.23
+   * - SS
+     - ``prdata``
+     - clock to output (min)
+     - 343.08
+     - 343.14
+
+Every other figure moves by less than 0.1 ps (runs/16/view_compare.tsv).
+
+Targets and results
+~~~~~~~~~~~~~~~~~~~
+
+From runs 16 and 17. The stall, idle-power, spare and equivalence figures are from the project's own checks on
+the same layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Release 1.2 (runs 13 and 15)
+     - Release 1.3 (runs 16 and 17)
+   * - Sign-off
+     - SIGNOFF PASS, 30 checks
+     - SIGNOFF PASS, 30 checks, frozen with ``base_layers``, equiv, rtl and faults (4 of 4) among them
+   * - Frozen against the release before
+     - 792 added, 0 removed, resized or moved
+     - 0 added, removed, resized or moved, 63 nets rerouted
+   * - Setup at SS / hold at FF
+     - +34.0 / +4.4 ps
+     - +34.0 / +5.3 ps, no end under 5 ps in either mode
+   * - New paths (setup at SS / hold at FF)
+     - none
+     - +135.6 / +39.3 ps at the worst
+   * - Scan shift mode
+     - setup +5.52 ns
+     - setup +5.52 ns
+   * - Stall: freeze, raw TREADY (setup / hold)
+     - +254.3 / +10.2 ps, +102.6 / +16.8 ps
+     - +254.3 / +10.2 ps, +102.2 / +16.8 ps
+   * - Idle ratio, TT
+     - 10.59%
+     - 10.59%
+   * - IR drop
+     - 2.45% (17.1 mV)
+     - 2.45% (17.1 mV)
+   * - Power, workload, TT
+     - 73.08 mW, leakage 1.13 mW (1.88 mW at SS)
+     - 73.08 mW, leakage 1.13 mW (1.88 mW at SS)
+   * - Cells
+     - 57,689 synthesized, 65,731 placed
+     - 57,855 synthesized, 65,731 placed
+   * - Spare reach (worst site)
+     - 16.6 um straight, 23.3 um of wire, held
+     - 30.5 um straight, 36.4 um of wire over the free spares, reported and not held
+   * - Revision
+     - 0x03, 8 of 8 bits from their own tie cells
+     - 0x04, 8 of 8 bits from their own tie cells
+   * - Mutants, sign-off draw / second draw
+     - 27 of 30 and 18 of 20 / 25 of 30 and 20 of 20
+     - 27 of 30 and 19 of 20 / 26 of 30 and 20 of 20
+   * - Coverage, lines / branches
+     - 98.2% / 97.8%
+     - 98.3% / 97.8%
+
+The spare coverage bound of 20 um and 25 um belongs to the base revision. On the release 1.3 layout the check
+reports the worst site and the sites outside the bound over the spares left free, and holds only the spare share
+(runs/16/spare_coverage.txt). Near the register file, where the fix took three or four of each, the NAND2, NOR2
+and OAI22 kinds are now up to 36.4 um of wire away.
+
+Known limits
+~~~~~~~~~~~~
+
+Those of release 1.2 stand, except the hold end under 5 ps and the second draw under its bar. Also:
+
+- ALPHA_ORDER does not compare the alpha index of the staged limb with that of the storing write. A load in
+  descending address order after limbs were left staged by an earlier load stores stale limbs in every word and
+  never sets the flag (doc/interface.rst).
+- A set and a clear of ALPHA_ORDER in one cycle cannot occur, since both come from APB writes, so the rule that
+  the set wins is untested for this flag.
+- The frame counter that never rests (second draw) is free at the ports. Its idle power is not measured, since the
+  idle ratio is computed on the design's layout only (doc/plan.rst, section Verification).
+- The bench's TREADY rule leaves open the cycle in which a pass opens and the cycles of hidden adds.
+- ``make correlate`` still misses its 3 ps hold bound on release 1.1 by 0.06 ps, since the flow's port budgets
+  take another reference clock pin than sign-off's at FF. The cause is in the flow that built the released
+  layouts, so it is kept, not changed.
+- The metal-only stage finds its base nets by simulation and checks its netlist the same way before routing;
+  sign-off's proofs judge the layout.
 
 Release 1.2
 -----------
 
 Release 1.2 is release 1.1 with spare cells and a revision byte that wiring sets. Its function is that of release
 1.1 except the ID. Its pins, outline, abstract, power grid and port budgets are those of release 1.1, and every
-cell of release 1.1 stands where it stood.
+cell of release 1.1 stands where it stood. It makes the next fixes metal-only. The design is in doc/plan.rst,
+section Release 1.2 spare cells and revision, and the runs in runs/13_release_1_2_spares.rst,
+runs/14_metal_only_trial.rst and runs/15_release_1_2.rst.
 
 Change
 ~~~~~~
@@ -82,6 +244,17 @@ files, and adds with every base cell locked:
      - M8, M9, V7, V8, and every power and ground shape on every layer
    * - base cells moved, resized or removed
      - 0
+
+The spare flops are live members of the scan design. They hang on ungated ``clk`` leaves that clock no port
+register, and the 25 clusters that no free leaf reaches within 25 um get a clock buffer of their own. Their data
+input is tied, and they are stitched into the chain of their strip with their scan enable on the scan-enable tree.
+The 48 delay cells sit on shift links whose hold fell under the 5 ps margin. Each revision bit has a TIEHI and a
+TIELO beside the register file, and its read leg is rebuilt from its own tie net. A metal-only revision moves a leg
+to the other tie of its pair.
+
+runs/13/spares.png draws the spare cells and revision cells that release 1.2 added to the layout of release 1.1
+(run 13): two spare flops and eleven other spare cells at each of 53 points of a grid over the rows, the channels
+between the SRAMs included, and the revision's tie cells beside the register file.
 
 Release 1.1 is sign-off run 10, release 1.2 run 13 (``scripts/eco_report.py``). Leakage at SS is the project's
 own figure (``make spare-leakage``): 1.88 mW in both releases, 1.03 mW of it the SRAMs' typical view. The idle
@@ -162,15 +335,17 @@ clocked in every cycle.
 
 Frozen check of run 13: cells_added 731, cells_removed 0, cells_resized 0, cells_moved 0, nets_rerouted 528; verdict PASS.
 The released layout (commit f4d88c2, run 15) gives each tie cell a net, which the frozen check then counts: 792
-cells added, 0 removed, resized or moved, 528 nets rerouted, and the same timing, drop and power as run 13.
+cells added, 0 removed, resized or moved, 528 nets rerouted, and the same timing, drop and power as run 13. These
+are 61 tie-cell nets with no load and no wire, so the routing is that of run 13.
 
 Metal-only trial
 ~~~~~~~~~~~~~~~~
 
 The metal-only stage (flow/metal.tcl) takes the net edits of eco/revision_04.edits, three reconnected read legs,
 and routes only the three nets that they touch. Sign-off holds the result to the release 1.2 DEF with
-``base_layers`` and proves it against the RTL with ID 0x44514304 (run 14). The trial is recorded and not
-released: the next fix uses the same stage.
+``base_layers`` and proves it against the RTL with ID 0x44514304 (run 14), with no cell added, removed, resized
+or moved. The trial is recorded and not released, and the next fix uses the same stage. At the release commit,
+``make trial-signoff`` builds it under build/rev04/ and runs its sign-off and the revision check.
 
 Views
 ~~~~~
@@ -215,12 +390,183 @@ and against the views of release 1.1 (run 10) every port figure moves by at most
 
 The whole table is runs/13/view_compare.tsv.
 
+Targets and results
+~~~~~~~~~~~~~~~~~~~
+
+The release 1.2 figures are from runs 13 and 15. Run 15 is ``make signoff`` from a clean clone of the release
+commit f4d88c2, whose layout differs from run 13's only in 61 tie-cell nets with no load, and it gave the same
+figures. The release 1.1 figures are from run 10. The stall, idle-power, spare and equivalence figures are from
+the project's own checks on the same layouts. SRAM timing and power rest on the kit's typical-only SRAM models, so
+figures that depend on them are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Specification
+     - Release 1.2 (runs 13 and 15)
+     - Release 1.1 (run 10)
+   * - Sign-off
+     - SIGNOFF PASS
+     - SIGNOFF PASS, 30 checks, frozen, equiv, rtl and faults among them
+     - SIGNOFF PASS, 30 checks
+   * - Frozen against the release before
+     - ports, pins, pin order, outline, placement, clock tree, M8, M9, V7, V8
+     - passes against release 1.1; 792 cells added, 0 removed, 0 resized, 0 moved, 528 nets rerouted (run 15)
+     - passes against release 1.0; 306 added, 176 removed
+   * - Core clock, SS 0.63 V 100 C, 5% OCV, 30 ps
+     - 943 ps
+     - setup slack +34.0 ps
+     - +37.9 ps
+   * - Hold, FF, 8 ps uncertainty
+     - met
+     - +4.4 ps
+     - +5.8 ps
+   * - Scan shift mode, 100 MHz
+     - met
+     - setup +5.52 ns, hold +4.4 ps
+     - +5.52 ns, +5.8 ps
+   * - Throughput at C = 6 (bench workload)
+     - at most 12.12 cycles a row
+     - 12.000
+     - 12.000
+   * - Stall in one cycle, no exception
+     - met
+     - freeze +254.3 ps setup at SS, +10.2 ps hold at FF; raw TREADY +102.6 ps and +16.8 ps
+     - +244.0 / +10.2 ps; +102.9 / +16.4 ps
+   * - Idle power of standard cells
+     - at most 15% of full load
+     - 10.59% (2.88 mW against 27.18 mW, TT)
+     - 9.48% (2.54 mW against 26.84 mW)
+   * - Static IR drop per rail
+     - at most 3%
+     - 2.45% (17.1 mV)
+     - 2.44% (17.1 mV)
+   * - Power, workload, TT
+     -
+     - 73.08 mW; leakage 1.13 mW at TT, 1.88 mW at SS (SRAMs 1.03 mW of each, typical view)
+     - 72.74 mW; 1.13 and 1.88 mW
+   * - SLVT share
+     - at most 35% of cells
+     - 3.72%
+     - 3.77%
+   * - Outline
+     - 2:1 at 54% start; die at most 29,400 um2
+     - 121.23 x 242.46 um (29,393 um2), 59.25% final
+     - same, 58.88% final
+   * - Cells
+     - about 50,000
+     - 57,689 synthesized, 65,731 placed
+     - 58,046 and 64,939
+   * - Spare cells
+     - under 2% of cells and area, utilization under 60%
+     - 53 clusters: 762 cells with their ties, 25 clock buffers and 48 delay cells, 1.16% of 65,731 placed cells
+       and 1.08% of 9,803 um2; 59.25% final utilization
+     - none
+   * - Spare reach
+     - every site within 20 um straight and 25 um of wire of each kind
+     - 16.6 um and 23.3 um at the worst site
+     -
+   * - Revision
+     - each bit from its own tie cell
+     - 8 of 8, partner at most 0.56 um away; 0x04 reached by wiring alone (run 14)
+     - folded into the read logic
+   * - Scan
+     - eight chains
+     - 8 chains of 1,366 to 1,404 and 87 flops, each returns its pattern
+     - 1,366 to 1,390 and 87
+   * - DRC, LVS, routing
+     - clean
+     - 0 router markers, DRC and LVS pass
+     - same
+   * - Coverage
+     - 90% lines and branches
+     - 98.2% lines, 97.8% branches
+     - 98.2% and 97.8%
+   * - Mutants
+     - 26 of 30, 14 of 20 in control
+     - 27 of 30, 18 of 20
+     - 27 of 30, 18 of 20
+   * - Faults of the changed logic
+     - each caught
+     - 1 of 1 revision fault patch fails the bench
+     - 9 of 9
+   * - Final netlist against the RTL
+     - proved
+     - equivalence checker, every output and macro pin (``make check-equivalence``)
+     - proved
+
+The locked cell ceiling is 100,000, twice the estimate, since synthesis settings alone move the count by about
+half. The block stays above the estimate with the three inverter multipliers that the row rate needs
+(doc/plan.rst, section Size). Flat timing across a hierarchy does not apply, since the block is one flat level.
+
+Required results
+~~~~~~~~~~~~~~~~
+
+- Stall: the freeze closes at +254.3 ps of setup at SS and +10.2 ps of hold at FF, and the raw TREADY at
+  +102.6 ps and +16.8 ps, in both modes with no exception. These are the worst over all endpoints of each group,
+  at SS for setup and FF for hold (``make check-stall-paths``). By kind of endpoint, the freeze reaches 513
+  register inputs in releases 1.1 and 1.2 (489 in release 1.0, the 24 new ones being the stall count's), 8 scan
+  inputs, 123 clock-gate enables and 8 SRAM enables, and the raw TREADY 13 register inputs and 2 clock-gate
+  enables. The check now counts 8 scan inputs in both modes. In shift mode it had lost the five scan links behind
+  clock gates, whose test enable the timer reads as stopping the clock (doc/design_review.rst, E1).
+- Idle power: 10.59% of full load (2.88 mW against 27.18 mW at TT), against 9.48% in release 1.1 and the limit of
+  15%. The ratio uses the bench's ``idle`` run against the steady part of its ``workload`` run at TT
+  (``make check-idle-ratio``), and in release 1.2 it includes the 106 clocked spare flops and their 25 clock
+  buffers.
+
+Sign-off
+~~~~~~~~
+
+``make signoff`` from a clean clone of the release commit f4d88c2 rebuilt all three layouts, each final DEF byte
+for byte that of the main build, and passed the whole sign-off run and the twelve own checks (run 15).
+``make ci`` runs the bench, coverage and mutants of release 1.2 on its patched sources, and the flow through
+placement of the base. It passed all nine steps from a clean clone of commit 97d34c9, with an empty HOME, in 13.5
+minutes. ``make correlate`` passes on release 1.2 in both modes.
+
+Closed with release 1.2 are the revision wrapper and its fault patch, the spare stage on the release 1.1 layout,
+the metal-only ECO stage and its 0x04 trial, and the whole sign-off run with ``--record`` and the project's own
+checks on the release 1.2 layout, among them the revision check and the spare coverage. The pending list is empty.
+
+Known limits
+~~~~~~~~~~~~
+
+Those of releases 1.0 and 1.1 stand, with the mutant figures updated below. Also:
+
+- Sign-off's RTL comparison proves all but 15 of its 30,046 compare points of the final netlist of release 1.2
+  and rests those 15 on 20,000 random cycles, as in release 1.0 (15 of 29,927) and 1.1 (15 of 29,999). They are
+  bits of ``u_inverter.u_combine.sum_rows`` whose next state is the constant 0, in an array that the comparison
+  reads as a memory, so they find no partner register. The frozen RTL is not changed for them. Sign-off's netlist
+  comparison (``equiv``) proves those registers against the synthesized netlist, and the project's own check
+  proves the final netlist against the RTL with the equivalence checker (``make check-equivalence``).
+- The worst hold at FF fell from +5.8 ps in release 1.1 to +4.4 ps in release 1.2, at the scan input of
+  ``u_inverter.u_expand.operand_valid[0]``, whose leaf gained spare loads and now clocks it later. It passes, but
+  it is under the 5 ps that the block keeps at its ends for flat timing in a chip (doc/integration.rst). Flat
+  timing of the block inside a chip has not been run.
+- Four mutants of the first draw survive that no test can tell from the design, and a fifth, the odd take of the
+  extension inverse's DONE state, is neither caught nor proved (doc/plan.rst, section Verification).
+- The second draw of mutants (``--seed 2``) catches 25 of 30 over all modules with the ``inverse_carry`` run of
+  release 1.2, still one under the bar of 26, and 20 of 20 in control. Of its five survivors, one is proved
+  invisible in functional use, two change behaviour that the specification allows (a frame counter that never
+  rests, a partial-quotient TREADY that drops after each beat), and two get no answer from the equivalence
+  checker and stay unproved. ``make mutant-proofs`` fails on the three unproved survivors of both draws.
+- The bench's stall sweep reaches all frame phases only in its paced part, by a port-level estimate.
+- The router's extraction reads hold at the SRAM inputs up to 3.6 ps better than sign-off's. The flow counts a
+  3 ps offset there instead of removing the cause (doc/plan.rst, section Timing closure).
+- ``make correlate`` misses its 3 ps hold bound on release 1.1 by 0.06 ps at an end fed from an input port, since
+  the flow's port budgets take another reference clock pin than sign-off's at FF (doc/plan.rst, section Timing
+  closure).
+- The release 1.1 patch is found by simulation of both netlists, and the spare stage checks its result the same
+  way before routing. Sign-off's equivalence proof, not the simulation, judges each layout.
+- The spare clusters in the channels between the SRAMs hang on leaves up to 148 um away through a clock buffer of
+  their own. A fix there takes the clock as it is, and its latency differs from the nearby gated logic's.
+
 Release 1.1
 -----------
 
 Release 1.1 is release 1.0 with one functional change, made as an ECO on the routed layout of release 1.0. Its
 pins, outline, abstract and power grid are those of release 1.0, and every cell of release 1.0 stands where it
-stood.
+stood. The ECO is described in doc/plan.rst, section Release 1.1 ECO, and its run in runs/10_eco_release_1_1.rst.
 
 Change
 ~~~~~~
@@ -336,6 +682,11 @@ scan chain 2 and onto the nearest leaves of the clock tree, and routes only the 
      - +0
 
 Sign-off run 10 against run 08. Frozen check of run 10: cells_added 306, cells_removed 176, cells_resized 0, cells_moved 0, nets_rerouted 899; verdict PASS
+
+The full sign-off figures of release 1.1 stand beside those of release 1.2 in its section, Targets and results.
+runs/layout.png shows the routed layout of run 10, and runs/layout_units.png its placed cells shaded by unit: row
+ingress and column combiner on the west side beside the stream pins, the batch inverter under its SRAMs, and the
+quotient stage running to the east pins.
 
 Views
 ~~~~~
