@@ -291,3 +291,27 @@ findings. Rows V1 to V4 are findings on release 1.1 and its records.
      - ``equiv`` and ``rtl`` on the release 1.3 layout; the stage's own simulation check before routing
        (tests/metal_check_bad.sh); ``alpha_order`` reads ERROR with the flag set after a refused read, after a
        write of 0x40 and after a partial-strobe write
+   * - W1
+     - Two survivors of the second draw were said to change behaviour that the specification allows: a frame
+       counter that never rests and a partial-quotient TREADY that drops after each beat. Idle power is a
+       contract item, and the ready rule of an input stream is what an integrator relies on.
+     - medium
+     - The interface specification now states when ``s_axis_pq_tready`` is 1, and the bench holds every cycle
+       of every run to that rule. The frame counter changes no port but the latency, which the specification
+       does not bound, and doc/plan.rst (Verification) says so; its idle power stays unmeasured and listed.
+     - every bench run fails on the TREADY mutant and passes on the design; the second draw on the release 1.3
+       sources catches 26 of 30 and 20 of 20 (run 16)
+   * - W2
+     - ``make correlate`` misses its hold bound on release 1.1 by 0.06 ps, because the flow's port budgets take
+       another reference clock pin than sign-off's at FF.
+     - low
+     - Kept and listed: the cause is in the flow that built the released layouts, and changing it would change
+       their DEFs. The metal-only stage adds no port budget.
+     - README (Open) and doc/release_notes.rst (Release 1.3, Known limits)
+   * - W3
+     - The README had grown long and showed two pictures.
+     - low
+     - One small picture (the release 1.3 layout with the used spares marked), the targets of releases 1.2 and
+       1.3 side by side, the releases table, a short open list and the use section. The detail of earlier
+       releases moved to doc/release_notes.rst.
+     - README
