@@ -74,7 +74,9 @@ Sign-off
      - 98.3% / 97.8%
 
 ``frozen`` held the layout to the release 1.2 DEF with ``base_layers``, ports, pins, pin order, outline, placement
-and clock tree. ``equiv`` proved it against the resynthesized release 1.3 sources, ``rtl`` against their RTL, and
+and clock tree. Its 63 rerouted nets are the 61 that the edits touched (27 new nets on spare outputs and 34 whose
+pins changed) and two neighbours, ``_014561_`` and ``net1705``, whose wires the detailed router moved with their
+pins unchanged (a comparison of the two DEFs' nets). ``equiv`` proved it against the resynthesized release 1.3 sources, ``rtl`` against their RTL, and
 ``faults`` saw each of the four fault patches fail the bench.
 
 Hold ends
