@@ -126,7 +126,7 @@ Own checks and views
   straight line and 35.8 to 36.4 um of wire away, near the register file, where the fix took three or four of
   each. 14 of the 18 bounds (two for each of nine kinds) have sites outside them.
 - Frozen except list: 0 entries, as the stage's summary gives.
-- ``make metal-test-checks``: every bad-input test of the layout passes, tests/metal_check_bad.sh among them (the
+- ``make metal-test-checks``: 0 of 17 bad-input tests failed (16/test_checks.txt), tests/metal_check_bad.sh among them (the
   stage's check fails on a wrong polarity and on swapped registers).
 - The abstract LEF is byte for byte release 1.2's. The view port figures move by at most 0.18 ps
   (16/view_compare.tsv). In the GDS, the wiring of M1 to M7 and V1 to V6 differs, and every placement, cell, M8,
