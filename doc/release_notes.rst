@@ -345,7 +345,8 @@ The metal-only stage (flow/metal.tcl) takes the net edits of eco/revision_04.edi
 and routes only the three nets that they touch. Sign-off holds the result to the release 1.2 DEF with
 ``base_layers`` and proves it against the RTL with ID 0x44514304 (run 14), with no cell added, removed, resized
 or moved. The trial is recorded and not released, and the next fix uses the same stage. At the release commit,
-``make trial-signoff`` builds it under build/rev04/ and runs its sign-off and the revision check.
+``make trial-signoff`` builds it under build/rev04/ and runs its sign-off and the revision check. Release 1.3
+retired the trial's edit list, patch and configuration and took revision 04, so no later commit builds it.
 
 Views
 ~~~~~
