@@ -166,6 +166,15 @@ Runs
      - 0
      - 0
      - 9,803
+   * - 17 (17_release_1_3.rst)
+     - 9dd9c0e
+     - release 1.3: make signoff from a clean clone, and signoff run --release, both SIGNOFF PASS
+     - +34.0 ps
+     - 0
+     - +5.3 ps
+     - 0
+     - 0
+     - 9,803
 
 WNS is setup at SS and hold at FF, from sign-off's own extraction where the run reached it. Cell area is
 sign-off's, without fill, decap and taps.
