@@ -14,6 +14,10 @@ BENCH_TOP := $(call design,design["bench"]["top"])
 BENCH_FILES := $(call design," ".join(design["bench"]["files"]))
 PERIOD_NS := $(call design,design["clocks"][0]["period_ns"])
 
+# The constraints take the core period of the grade from the environment, in ps.
+CORE_PERIOD_PS := $(shell awk 'BEGIN { printf "%d", $(PERIOD_NS) * 1000 + 0.5 }')
+export CORE_PERIOD_PS
+
 # A run's plusargs are kept as one word, with commas for spaces.
 comma := ,
 BENCH_RUNS := $(call design," ".join(run.replace(" "$(comma) "$(comma)") for run in design["bench"]["plusargs"]))
@@ -42,6 +46,7 @@ include flow/handoff.mk
 include flow/patch.mk
 include flow/spare.mk
 include flow/metal.mk
+include flow/fast.mk
 
 # The placed database is the last one of the flow that CI builds. The floorplan check reads these three from
 # the environment.
@@ -61,7 +66,7 @@ define stamp
 endef
 
 $(STAMPS)/synth: FORCE
-	$(call stamp,$(RTL_FILES) $(FUNC_SDC) $(SYNTH_SCRIPT) $(DESIGN) /opt/signoff/sdc.tcl,"$(TOOL_VERSIONS)" "$(LIB_DIR)")
+	$(call stamp,$(RTL_FILES) $(FUNC_SDC) $(SYNTH_SCRIPT) $(DESIGN) /opt/signoff/sdc.tcl,"$(TOOL_VERSIONS)" "$(LIB_DIR)" "$(CORE_PERIOD_PS)")
 
 $(STAMPS)/bench: FORCE
 	$(call stamp,$(BENCH_SOURCES) $(DESIGN),"$(TOOL_VERSIONS)" "$(shell verilator --version)")

@@ -1,5 +1,11 @@
 # CLOCKS
-create_clock -name clk -period 943 [get_ports clk]
+# The core period is the grade's, in ps: 943 for the 1.06 GHz block and 833 for the 1.2 GHz grade, which sets
+# CORE_PERIOD_PS in the environment.
+set core_period 943
+if {[info exists ::env(CORE_PERIOD_PS)]} {
+  set core_period $::env(CORE_PERIOD_PS)
+}
+create_clock -name clk -period $core_period [get_ports clk]
 create_clock -name pclk -period 10000 [get_ports pclk]
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
@@ -75,21 +81,21 @@ set response_hold [get_cells {u_regfile.rsp_read_data* u_regfile.rsp_error$*}]
 
 # The request crosses into clk through a two-flop synchronizer. It is held to one core period in place of a
 # timing relation between the asynchronous clocks.
-set_max_delay 943 -ignore_clock_latency -from $request -to $request_sync
+set_max_delay $core_period -ignore_clock_latency -from $request -to $request_sync
 set_false_path -hold -from $request -to $request_sync
 
 # The hold registers are still from before the request rises until it is acknowledged, and the core reads
 # them only behind the synchronized request.
-set_max_delay 943 -ignore_clock_latency -from $request_hold -to [get_clocks clk]
+set_max_delay $core_period -ignore_clock_latency -from $request_hold -to [get_clocks clk]
 set_false_path -hold -from $request_hold -to [get_clocks clk]
 
 # The acknowledge crosses back into pclk through a two-flop synchronizer, bounded like the request.
-set_max_delay 943 -ignore_clock_latency -from $acknowledge -to $acknowledge_sync
+set_max_delay $core_period -ignore_clock_latency -from $acknowledge -to $acknowledge_sync
 set_false_path -hold -from $acknowledge -to $acknowledge_sync
 
 # The response registers are still from before the acknowledge rises until the request falls, and the
 # bridge reads them only behind the synchronized acknowledge.
-set_max_delay 943 -ignore_clock_latency -from $response_hold -to [get_clocks pclk]
+set_max_delay $core_period -ignore_clock_latency -from $response_hold -to [get_clocks pclk]
 set_false_path -hold -from $response_hold -to [get_clocks pclk]
 
 # RESETS
@@ -97,5 +103,5 @@ set reset_syncs [get_cells {u_core_reset.* u_core_reset_pclk.* u_port_reset.* u_
 
 # Both resets are asserted asynchronously at their synchronizers. Each is held to one core period from the
 # pin, well inside the shortest assertion of the specification, in place of a recovery check against a clock.
-set_max_delay 943 -ignore_clock_latency -from [get_ports {rst_n presetn}] -to $reset_syncs
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_n presetn}] -to $reset_syncs
 set_false_path -hold -from [get_ports {rst_n presetn}] -to $reset_syncs

@@ -47,7 +47,7 @@ final: $(LAYOUT_DIR)/final.def views gds picture picture-units
 # holds their checksums and is rewritten only when they differ.
 define content_stamp
 	@mkdir -p $(@D)
-	@{ echo "$(TOOL_VERSIONS)"; sha256sum $(1); } > $@.new
+	@{ echo "$(TOOL_VERSIONS)"; echo "core period $(CORE_PERIOD_PS) ps"; sha256sum $(1); } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 

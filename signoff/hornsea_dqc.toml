@@ -1,4 +1,4 @@
-include = ["signoff/hornsea_dqc.limits.toml", "signoff/hornsea_dqc_common.toml"]
+include = ["signoff/hornsea_dqc.limits.toml", "signoff/hornsea_dqc_common.toml", "signoff/hornsea_dqc_modes.toml"]
 design = "design.json"
 
 # A layout built in another folder is judged with -D layout=FOLDER.

@@ -1,12 +1,3 @@
-# MODES
-[[mode]]
-name = "func"
-sdc = ["constraints/hornsea_dqc_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/hornsea_dqc_shift.sdc"]
-
 # SHIFT PORTS
 # The tester takes 4 ns of the 10 ns shift period at every port, each way.
 [[timing.port]]

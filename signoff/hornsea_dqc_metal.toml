@@ -1,4 +1,4 @@
-include = ["signoff/hornsea_dqc.limits.toml", "signoff/hornsea_dqc_common.toml"]
+include = ["signoff/hornsea_dqc.limits.toml", "signoff/hornsea_dqc_common.toml", "signoff/hornsea_dqc_modes.toml"]
 design = "build/metal/design.json"
 
 # RELEASE 1.3
