@@ -18,6 +18,12 @@ global_placement -skip_io -density $place_density
 source $flow_dir/pins.tcl
 global_placement -timing_driven -density $place_density
 
+# SPARE CELLS
+# A layout built for metal-only fixes from its first placement gets its spares and the revision's tie cells here.
+if {[info exists ::env(SPARE_REVISION)] && $::env(SPARE_REVISION) ne ""} {
+  source $flow_dir/spare_place.tcl
+}
+
 # SCAN CHAINS
 stitch_scan_chains $layout_dir/scan_chains.txt
 buffer_scan_enable
