@@ -136,10 +136,17 @@ early-synth: $(SYNTH_NETLIST)
 	signoff run $(CONFIG) --early $(SYNTH_NETLIST) -j $(THREADS) --out $(BUILD)/signoff/early_synth
 
 # The sign-off command first, then the project's own checks, whatever the command gave. make signoff judges
-# release 1.3, the metal-only layout of flow/metal.mk, make signoff-1.2 the spare layout of flow/spare.mk that it
+# release 1.3, the metal-only layout of flow/metal.mk, and then release 2.0, the grade of flow/fast.mk; make
+# signoff-1.2 the spare layout of flow/spare.mk that it
 # starts from, make signoff-1.1 the ECO layout of flow/patch.mk, and make signoff-base the layout of release 1.0.
-signoff: metal-final
+signoff: metal-final fast-final
 	status=0; signoff run $(METAL_CONFIG) -j $(THREADS) || status=1; $(MAKE) --no-print-directory metal-checks || status=1; \
+	signoff run $(FAST_CONFIG) -j $(THREADS) || status=1; $(MAKE) --no-print-directory fast-checks || status=1; \
+	[ $$status -eq 0 ]
+
+# Release 2.0 alone, the 1.2 GHz grade built from RTL.
+signoff-2.0: fast-final
+	status=0; signoff run $(FAST_CONFIG) -j $(THREADS) || status=1; $(MAKE) --no-print-directory fast-checks || status=1; \
 	[ $$status -eq 0 ]
 
 signoff-1.2: spare-final
@@ -164,9 +171,11 @@ mutant-proofs: eco-synth
 # CI
 # Each step runs whatever the one before left, and the last line counts them. The bench, coverage and mutants are
 # those of release 1.3, on the patched sources; the flow through placement and its proofs are those of the base,
-# whose sources are unchanged.
+# whose sources are unchanged. The grade of release 2.0 follows with its own bench, mutants, coverage, placement,
+# proof, early sign-off and floorplan check.
 CI_DIR := $(BUILD)/ci
 SIGNOFF_FUNCTION := $(BUILD)/signoff/ci_function
+FAST_FUNCTION := $(BUILD)/signoff/ci_fast_function
 
 ci:
 	@mkdir -p $(CI_DIR); passed=0; failed=0; \
@@ -187,6 +196,16 @@ ci:
 	step eq $(MAKE) --no-print-directory eq; \
 	step early signoff run $(CONFIG) --early $(PLACED_DEF) -j $(THREADS) --out $(BUILD)/signoff/ci_early; \
 	step floorplan_check $(MAKE) --no-print-directory check-floorplan; \
+	step fast_src $(MAKE) --no-print-directory fast-src; \
+	step fast_function signoff run $(FAST_CONFIG) --only lock,design,bench -j $(THREADS) --out $(FAST_FUNCTION); \
+	if python3 -c 'import json, sys; sys.exit(json.load(open(sys.argv[1]))["checks"]["bench"]["status"] != "pass")' \
+	    $(FAST_FUNCTION)/report.json 2> /dev/null; then \
+	  step fast_mutants signoff run $(FAST_CONFIG) --only mutants,coverage -j $(THREADS) --out $(BUILD)/signoff/ci_fast_mutants; \
+	else echo "== fast_mutants: not run, since the grade's bench does not pass yet"; fi; \
+	step fast_place $(MAKE) --no-print-directory fast-place; \
+	step fast_eq $(FAST_MAKE) eq EQ_DIR=$(FAST_DIR)/eq; \
+	step fast_early signoff run $(FAST_CONFIG) --early $(FAST_LAYOUT)/3_place.def -j $(THREADS) --out $(BUILD)/signoff/ci_fast_early; \
+	step fast_floorplan_check $(FAST_MAKE) check-floorplan; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
@@ -194,6 +213,8 @@ help:
 	@echo "make bench | synth | eq | early | early-synth | ci | signoff | signoff-1.2 | signoff-1.1 | signoff-base, the"
 	@echo "flow's floorplan | place | cts | route | final, release 1.1's base | eco-src | eco-synth | eco-patch | eco-final |"
 	@echo "eco-checks, release 1.2's spare-src | spare-synth | spare-stage | spare-final | spare-checks | spare-handoff,"
-	@echo "release 1.3's metal-src | metal-synth | metal-stage | metal-final | metal-checks | metal-handoff; mutant-proofs"
+	@echo "release 1.3's metal-src | metal-synth | metal-stage | metal-final | metal-checks | metal-handoff, release"
+	@echo "2.0's fast-src | fast-synth | fast-place | fast-place-paths | fast-final | fast-checks | fast-handoff |"
+	@echo "signoff-2.0; mutant-proofs"
 
-.PHONY: help bench bench-verilator bench-sim unit-benches synth eq early early-synth signoff signoff-1.2 signoff-1.1 signoff-base mutant-proofs ci FORCE
+.PHONY: help bench bench-verilator bench-sim unit-benches synth eq early early-synth signoff signoff-2.0 signoff-1.2 signoff-1.1 signoff-base mutant-proofs ci FORCE

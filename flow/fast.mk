@@ -15,7 +15,7 @@ FAST_MAKE = $(MAKE) --no-print-directory BUILD=$(FAST_DIR) DESIGN=$(FAST_DESIGN)
   SCAN_CHAINS=$(FAST_LAYOUT)/scan_chains.txt REVISION=0x05 SPARE_REVISION=0x05 \
   LAYOUT_CHECKS="check-revision check-spare-coverage" LAYOUT_CHECK_TESTS="tests/revision_check_bad.sh tests/spare_coverage_bad.sh"
 
-.PHONY: fast-src fast-synth fast-place fast-final fast-checks fast-test-checks fast-handoff fast-handoff-check \
+.PHONY: fast-src fast-synth fast-place fast-place-paths fast-final fast-checks fast-test-checks fast-handoff fast-handoff-check \
   fast-early
 
 ifeq ($(BUILD),build)
@@ -33,6 +33,9 @@ fast-synth: $(FAST_DESIGN)
 
 fast-place: $(FAST_DESIGN)
 	@$(FAST_MAKE) place
+
+fast-place-paths: fast-place
+	@$(FAST_MAKE) place-paths
 
 fast-early: fast-place
 	signoff run $(FAST_CONFIG) --early $(FAST_LAYOUT)/3_place.def -j $(THREADS) --out build/signoff/fast_early

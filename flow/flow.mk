@@ -19,7 +19,7 @@ FLOORPLAN_INPUTS = $(SYNTH_NETLIST) $(FUNC_SDC) flow/setup.tcl flow/floorplan.cf
 PLACE_INPUTS = $(LAYOUT_DIR)/2_floorplan.odb $(FUNC_SDC) flow/setup.tcl flow/floorplan.cfg flow/pins.tcl flow/scan.tcl \
   flow/place.tcl flow/spare_place.tcl flow/spare_grid.py $(PNR_HOOK)
 
-.PHONY: floorplan place layout-picture check-floorplan test-check-floorplan layout-inputs
+.PHONY: floorplan place place-paths layout-picture check-floorplan test-check-floorplan layout-inputs
 
 floorplan: $(LAYOUT_DIR)/2_floorplan.odb
 place: $(LAYOUT_DIR)/3_place.odb
@@ -57,8 +57,20 @@ $(LAYOUT_DIR)/3_place.png: $(LAYOUT_DIR)/3_place.odb flow/picture.tcl
 	  $(OPENROAD) -no_init -exit flow/picture.tcl > $(LAYOUT_DIR)/picture.log 2>&1 \
 	  || { tail -20 $(LAYOUT_DIR)/picture.log; exit 1; }
 
+# The worst path of each class and the histogram of clk endpoint slack at placement, for the run records.
+place-paths: $(LAYOUT_DIR)/3_place.odb flow/place_paths.tcl
+	@$(LAYOUT_ENV) $(PNR) -exit flow/place_paths.tcl > $(LAYOUT_DIR)/3_place_paths.log 2>&1 \
+	  || { tail -20 $(LAYOUT_DIR)/3_place_paths.log; exit 1; }
+	@cat $(LAYOUT_DIR)/3_place_paths.rpt
+
 check-floorplan: $(LAYOUT_DIR)/3_place.odb
 	$(CHECK_ENV) $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl
 
-test-check-floorplan: $(LAYOUT_DIR)/3_place.odb
+test-# The worst path of each class and the histogram of clk endpoint slack at placement, for the run records.
+place-paths: $(LAYOUT_DIR)/3_place.odb flow/place_paths.tcl
+	@$(LAYOUT_ENV) $(PNR) -exit flow/place_paths.tcl > $(LAYOUT_DIR)/3_place_paths.log 2>&1 \
+	  || { tail -20 $(LAYOUT_DIR)/3_place_paths.log; exit 1; }
+	@cat $(LAYOUT_DIR)/3_place_paths.rpt
+
+check-floorplan: $(LAYOUT_DIR)/3_place.odb
 	$(CHECK_ENV) $(OPENROAD) -no_init -exit tests/check_floorplan_bad_pin.tcl

@@ -202,8 +202,8 @@ regexp {"centres_um": \[(.*)\]} [read $grid_file] -> centres_text
 close $grid_file
 set centres [regexp -all -inline {[-0-9.]+} $centres_text]
 
-# Every spare input is tied low by the cluster's own TIELO and every spare gate's output is open. Each tie cell
-# drives a net of its own, the TIEHI's with no load, so that a later fix can take either. The spare flops hang
+# Every spare input is tied low by the cluster's own TIELO, and every spare output drives a net of its own with
+# no load, the TIEHI's too, so that a later fix only reconnects pins. The spare flops hang
 # on the clock root and scan_en like every other register, and the tree builder and the scan enable tree take
 # them from there.
 set clock_root [[[$block findBTerm clk] getNet] getName]
@@ -236,6 +236,8 @@ foreach {centre_x centre_y} $centres {
     foreach iterm [$inst getITerms] {
       if {[$iterm isInputSignal]} {
         attach $inst [[$iterm getMTerm] getName] $low_net
+      } elseif {[$iterm isOutputSignal]} {
+        output_net $inst [[$iterm getMTerm] getName] ${prefix}_${kind}_out
       }
     }
     $inst setDoNotTouch 1
