@@ -66,11 +66,5 @@ place-paths: $(LAYOUT_DIR)/3_place.odb flow/place_paths.tcl
 check-floorplan: $(LAYOUT_DIR)/3_place.odb
 	$(CHECK_ENV) $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl
 
-test-# The worst path of each class and the histogram of clk endpoint slack at placement, for the run records.
-place-paths: $(LAYOUT_DIR)/3_place.odb flow/place_paths.tcl
-	@$(LAYOUT_ENV) $(PNR) -exit flow/place_paths.tcl > $(LAYOUT_DIR)/3_place_paths.log 2>&1 \
-	  || { tail -20 $(LAYOUT_DIR)/3_place_paths.log; exit 1; }
-	@cat $(LAYOUT_DIR)/3_place_paths.rpt
-
-check-floorplan: $(LAYOUT_DIR)/3_place.odb
+test-check-floorplan: $(LAYOUT_DIR)/3_place.odb
 	$(CHECK_ENV) $(OPENROAD) -no_init -exit tests/check_floorplan_bad_pin.tcl
