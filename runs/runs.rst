@@ -175,6 +175,15 @@ Runs
      - 0
      - 0
      - 9,803
+   * - 18 (18_grade_first_placement.rst)
+     - 7969bda
+     - release 2.0 grade: synthesis and placement at 833 ps
+     - +42.6 ps (estimated wires)
+     - 0
+     -
+     -
+     -
+     - 8,348 synthesized
 
 WNS is setup at SS and hold at FF, from sign-off's own extraction where the run reached it. Cell area is
 sign-off's, without fill, decap and taps.
