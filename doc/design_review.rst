@@ -315,3 +315,85 @@ findings. Rows V1 to V4 are findings on release 1.1 and its records.
        1.3 side by side, the releases table, a short open list and the use section. The detail of earlier
        releases moved to doc/release_notes.rst.
      - README
+
+Release 2.0: a 1.2 GHz grade
+----------------------------
+
+The plan of release 2.0 was worked through by a review pass that was given the requirements, the plan, the draft
+limits of the grade and release 1.3 as landed. It checked the port, drop, area and power budgets and the
+inverter's frame schedule, and rows G1 to G5 are its findings. The plan and the grade's limits were fixed for
+each before they were locked. Row X1 is a finding on release 1.3 and its records.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The draft limits scaled the port budgets with the period: 376 ps for the row inputs, 336 ps for the
+       partial-quotient inputs and 416 ps for the outputs and TREADYs. The chip's fabric does not change, so its
+       TREADY still arrives 470 ps after the edge. The raw ``m_axis_q_tready`` path reads +102.2 ps at 943 ps,
+       about -8 ps at 833 ps on the chip, while sign-off against 416 ps would pass it at about +46 ps.
+     - high
+     - The grade keeps every port budget in picoseconds: 425, 380 and 470 ps, and 4 ns on APB. The raw TREADY
+       cone is closed against 470 ps by its placement beside the east pins and by SLVT.
+     - sign-off's port timing of the grade at SS and FF (run 19); the raw TREADY slack of ``make
+       check-stall-paths`` in ``make fast-checks``, +117.6 ps at the first placement (run 18) and FIGURE(raw
+       TREADY setup slack at SS, run 19)
+   * - G2
+     - The integration notes give the chip 3.8 mV on VDD and 5.6 mV on VSS of the 21 mV. At 833 ps the block
+       draws about 13.4% more current, the chip's drop grows to about 4.3 mV and 6.4 mV, and the block's with the
+       grid of release 1.3 to about 19.4 mV and 17.2 mV. The sum is about 3.3% on each rail, while a block limit
+       of 3% would pass the block at 2.8%.
+     - high
+     - The locked limits hold the block's drop to 2.38% (16.7 mV) on each rail, and VSS is held to 2.09%
+       (14.6 mV) on the project's grid analysis. Every M8 and M9 strap and feed point of release 1.3 stays, and
+       the grid needs about 15% less resistance from the feed points to the cells.
+     - sign-off's IR check of the grade against 2.38% (run 19), FIGURE(static drop of VDD and VSS, sign-off,
+       run 19); the VSS figure of ``make check-ir-pitch`` on the grade against 14.6 mV, FIGURE(static drop of
+       VSS, grid analysis, run 19)
+   * - G3
+     - N = 4 adds about 972 um2 of synthesized area (run 00). In the frozen core of 28,612.5 um2 the starting
+       utilization becomes 57.2%, against the specification's 54% and the floorplan check's 56%, and about 63%
+       after placement. An outline drawn again at 54% is about 31,120 um2, over the 29,400 um2 goal, and no
+       longer drops into the chip.
+     - medium
+     - The sizing parameter stays at 3. The grade's synthesized cell area is bounded at 8,980 um2, which is 56%
+       of the frozen core with the SRAMs.
+     - the floorplan check's utilization and area figures on the grade: 8,348 um2 of cells and 53.79% at the
+       first placement (run 18), and ``make check-utilization`` in ``make fast-checks``, FIGURE(final
+       utilization, run 19)
+   * - G4
+     - The plan charged 1.13 mW of leakage to the idle ratio, but 1.03 mW of it is SRAM leakage, which the cell
+       idle ratio leaves out. The cells leak about 0.10 mW at TT, so even at the 35% SLVT cap the idle ratio
+       stays near 11%, and holding SLVT to a fifth of the cells had no reason. The idle script also assumes
+       943 ps unless it is given a period.
+     - low
+     - The SLVT share is bounded by the 35% cap and by hold at FF. make gives the idle check the design's
+       clock, 833 ps for the grade.
+     - ``make check-idle-ratio`` and ``make check-slvt-share`` in ``make fast-checks``: 17.4% SLVT at the first
+       placement (run 18), FIGURE(SLVT share, run 19) and FIGURE(idle ratio at 833 ps, run 19)
+   * - G5
+     - N = 4 was offered as a way to gain loop margin. A 9-cycle frame uses all 36 product slots, and the
+       cross-frame margins of the plan (section Frames) fall from 10, 10, 13 and 6 cycles at N = 3 to 4, 5, 7
+       and 2. The multiplier has five stages, not four, and the tightest dependencies span one frame.
+     - low
+     - The plan states the margins at N = 3, and a register stage added on a result path costs one cycle of
+       every margin that the path feeds, so the added stages stay within the smallest of them. The grade adds
+       none so far (run 18).
+     - the bench's ``workload`` run at C = 6 (12 cycles a row) and the ``c1`` and ``c128`` runs on the grade's
+       RTL and netlist in sign-off (run 19), FIGURE(cycles per row at C = 6, run 19)
+   * - X1
+     - The frame counter that never rests, a survivor of the second mutant draw, changes no port but the
+       latency, which the interface specification does not bound. Over the 4,000 idle cycles of the ``idle``
+       run it changes 281,898 bits where the design changes none apart from the clock, and idle power is a
+       contract item. The idle ratio was measured only on the design's layout, so its cost had no figure.
+     - low
+     - The idle check is run once on the grade with the mutant applied, and its figure is recorded beside the
+       design's. The mutant stays a listed survivor.
+     - ``make check-idle-ratio`` on a build of the grade with tests/cases/mutants/frame_counter_rest.patch,
+       FIGURE(idle ratio with the frame counter mutant, 833 ps) against FIGURE(idle ratio at 833 ps, run 19)

@@ -915,6 +915,295 @@ through a spare buffer or inverter pair beside it:
 No end reads under 5 ps at FF in either mode. The worst is +5.3 ps at the scan input of
 ``u_inverter.u_inverse.instruction[11]``.
 
+Release 2.0: a 1.2 GHz grade
+----------------------------
+
+The prover's quotient phase runs at the row rate of its 16 instances, and release 2.0 raises that rate with a
+second grade of the block, ``hornsea_dqc_fast``. The grade is the release 1.3 function built again from RTL as a
+full mask set, with ``clk`` at 833 ps (1.20 GHz) at SS, 0.63 V, 100 C with 5% OCV. It keeps the outline of
+release 1.3 (die 121.23 x 242.46 um, core 119.07 x 240.30 um), its signal pins and pin order, and its power pins,
+so it takes the place of the 1.06 GHz block with no change to the chip's floorplan, stream fabric or power feed.
+The 1.06 GHz block stays at release 1.3, and releases 1.0 to 1.3 build as before.
+
+The grade's sources are those of release 1.3 with eco/fast_grade.patch applied after the four released patches.
+The patch changes the ID to 0x44514305 (revision 05) and the design's clock to 0.833 ns, and nothing else, so the
+bench, the model and the runs that judged release 1.3 judge the grade. flow/fast.mk runs the base flow on a copy
+in build/fast/ (``make fast-src``, ``fast-synth``, ``fast-place``, ``fast-final`` and ``fast-checks``). The
+constraints are the base grade's, with the core period taken from ``CORE_PERIOD_PS``. The APB crossing bounds and
+the reset bounds are one core period, so they follow it to 833 ps. Sign-off runs at the level ``hornsea_dqc_fast``
+with the grade's locked limits. Its ``[frozen]`` table holds ports, pins, pin order and outline to the final DEF
+of release 1.3, so that sign-off judges the drop-in, and no placement of release 1.3 is kept. A fault patch that
+leaves bit 0 of the revision on its tie-low cell (ID 0x44514304) must fail the bench.
+
+Targets
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.3
+     - Release 2.0
+   * - ``clk`` period
+     - 943 ps (1.06 GHz)
+     - 833 ps (1.20 GHz)
+   * - Row stream inputs
+     - 425 ps
+     - 425 ps
+   * - Partial-quotient inputs
+     - 380 ps
+     - 380 ps
+   * - Quotient outputs, ``m_axis_q_tready`` and both input TREADYs
+     - 470 ps
+     - 470 ps
+   * - APB, each way
+     - 4 ns
+     - 4 ns
+   * - APB crossing and reset bounds
+     - 943 ps
+     - 833 ps
+   * - Static IR drop of the block, per rail
+     - at most 3% (21 mV)
+     - at most 2.38% (16.7 mV), and VSS at most 2.09% (14.6 mV)
+   * - SRAM power for the drop analysis, 256x128 and smaller macros
+     - 5.0 and 2.0 mW
+     - 5.7 and 2.3 mW
+   * - Synthesized cell area, without the SRAMs
+     - 8,341 um2 (netlist of the RTL freeze)
+     - at most 8,980 um2
+   * - ID
+     - 0x44514304
+     - 0x44514305
+
+Everything else is as for release 1.3: 30 ps and 8 ps of uncertainty, setup at SS and hold at FF, ``pclk`` at
+10 ns, scan shift at 10 ns in eight chains, idle power at most 15% of full load, SLVT at most 35% of cells,
+signals on M1 to M7 and power on M8 and M9, at most 12.12 cycles a row at C = 6, and a die of at most 29,400 um2.
+The SRAM power for analysis scales with the clock (943 / 833 = 1.13).
+
+The port budgets stay in picoseconds rather than as a share of the period. The chip's fabric and wires do not
+change with the grade, so the delays that they take outside the block do not change either (the design review,
+row G1). The cost falls on the paths inside the block. The raw ``m_axis_q_tready`` path, for example, keeps
+833 - 470 - 30 ps less OCV, 110 ps less than in release 1.3.
+
+Drop bound
+~~~~~~~~~~
+
+The limit of 3% of 0.7 V is 21 mV a rail, shared between the block and the chip, whose drops add. The
+integration notes (section Power) give the chip's share at the current of release 1.3 as 3.8 mV on VDD and
+5.6 mV on VSS. At 833 ps the block draws about 13.4% more current, the chip's drop under it grows by the same
+share, and the block keeps the rest:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Chip, 943 ps
+     - Chip, 833 ps
+     - Block bound, 833 ps
+     - Release 1.3 grid, 943 ps
+     - Release 1.3 grid, 833 ps
+   * - VDD
+     - 3.8 mV
+     - 4.3 mV
+     - 16.7 mV (2.38%)
+     - 17.1 mV
+     - 19.4 mV
+   * - VSS
+     - 5.6 mV
+     - 6.4 mV
+     - 14.6 mV (2.09%)
+     - 15.2 mV
+     - 17.2 mV
+
+With the grid of release 1.3 the block would read about 19.4 mV and 17.2 mV at 833 ps, so the grid needs about
+15% less resistance from the feed points to the cells (14.6 / 17.2 = 0.85 on VSS, 16.7 / 19.4 = 0.86 on VDD).
+
+The locked limits hold each rail to 2.38%, the VDD bound, since sign-off takes one limit for both rails. The
+smaller VSS bound is judged on the VSS figure of the project's grid analysis (``make check-ir-pitch``). That
+target reports the drop without failing on it and is not part of ``make fast-checks``, so the comparison with
+14.6 mV is written in the run record.
+
+Every M8 and M9 strap of release 1.3 stays, and so do the 18 feed points of each rail (section Power feed), since
+the M9 straps are the block's power pins and the points are the chip's contacts. The resistance is therefore
+taken out below M9: by M8 straps between the existing ones, and by a denser M5 to M7 grid where the drop map of
+the routed layout shows the need. An added M9 strap would be a new power pin shape in the abstract, which the
+drop-in does not allow. The first placement (run 18) uses the grid of release 1.3 unchanged. The routed grade
+reads FIGURE(static drop of VDD at 833 ps, sign-off, run 19) on VDD and FIGURE(static drop of VSS at 833 ps,
+grid analysis, run 19) on VSS.
+
+Area bound
+~~~~~~~~~~
+
+The outline is frozen, so the synthesized area is bounded instead. The specification asks for 54% starting
+utilization, and the floorplan check accepts two points above it. At 56% the frozen core of 119.07 x 240.30 um
+(28,612.5 um2) holds 16,023 um2, and the eight SRAMs take 7,042.5 um2 of it, which leaves at most 8,980 um2 of
+synthesized cells. The netlist of the RTL freeze, on which release 1.3 is built, has 8,341 um2 of cells, so about
+640 um2 remain for register stages and for the larger cells that synthesis picks at the shorter period.
+
+The sizing parameter stays at N = 3. Four inverter multipliers add about 972 um2 (run 00), for about 9,313 um2 and
+57.2% starting utilization, which breaks the bound (the design review, row G3). Drawing the outline again at 54%
+would give about 31,120 um2 of die, over the 29,400 um2 goal and no longer a drop-in. N = 4 would also leave less
+room in the inverter loops, not more (below).
+
+The macro band, the channels, the pins and the unit regions are those of release 1.3. They move only if the
+placed paths of the grade show that the inverter's SRAM read-multiply-write loop or the expansion's fan-out needs
+it, and a move is argued from those paths. Run 18 keeps them.
+
+Loop margins
+~~~~~~~~~~~~
+
+The inverter's cross-frame dependencies (section Frames) leave these margins at the planned N = 3. At N = 4 the
+9-cycle frame uses all 36 product slots, and the tightest dependencies span one frame, so the margins shrink:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Dependency
+     - N = 3 (12-cycle frame)
+     - N = 4 (9-cycle frame)
+   * - BDINV result before QUOT selects it
+     - 10 cycles
+     - 4 cycles
+   * - BINV result before row k-2 selects it
+     - 10 cycles
+     - 5 cycles
+   * - FWD result before the FWD of row i+2
+     - 13 cycles
+     - 7 cycles
+   * - FWD result before the prefix write at F-2
+     - 6 cycles
+     - 2 cycles
+
+A register stage added in the operand preparation, the expansion or the multiplier moves the result of every
+product that passes through it one cycle later, and so takes one cycle from every margin that the result feeds.
+The rule for the grade is that the stages added on a result path may use up at most the smallest margin that the
+path feeds. A stage in the multiplier itself delays every product and feeds all four, so the 6 cycles before the
+prefix write bound it. Any added stage is checked by the bench's ``workload`` run at C = 6 (12 cycles a row) and
+the ``c1`` and ``c128`` runs, on the grade's RTL and netlist. Run 18 adds none.
+
+Timing approach
+~~~~~~~~~~~~~~~
+
+At 833 ps the block loses 110 ps on every ``clk`` path. In the sign-off of release 1.2 at SS the worst path
+(+34.0 ps) runs from ``u_inverter.u_expand.select[47]`` through two buffers with 47 and 45 loads into a full-adder
+chain of the Karatsuba expansion. It would read about -76 ps at 833 ps, and every path within 110 ps of it would
+fail as well. We close the gap with these levers, in this order:
+
+1. RTL stages within the loop margins above, and registered copies of wide fan-out such as the expansion's
+   select, one per multiplier.
+2. SLVT on the critical cones, within the cap of 35% of cells. At SS an SLVT gate is about 15% faster than its
+   LVT twin. The cap and hold at FF bound this lever, not idle power (section Idle power below).
+3. Placement of the raw TREADY cone, from ``m_axis_q_tready`` to the output stage's registers and clock gates,
+   beside the east pins. It takes SLVT first.
+4. Clock skew, only where the tree builds it and hold at FF still closes. The flow's estimate is compared with
+   sign-off on the same layout.
+
+Each change is judged at placement at SS, with the scan flops, clock gates, OCV and uncertainty in, before it is
+taken through routing. The first placement at 833 ps (run 18, commit 7969bda) needed none of the RTL, placement or
+skew levers. Synthesis at the new period gives 59,375 cells and 9,688 registers in 15,390.5 um2 with the SRAMs,
+that is 8,348 um2 of cells against the bound of 8,980 um2 and 53.79% starting utilization. Its own estimate missed
+the clock by 71 ps on the quotient stage's final add, and the placement's repair at SS closed that with SLVT on the
+critical cones, 17.4% of the cells in all:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - First placement (run 18)
+     - Final layout (run 19)
+   * - Placed cells
+     - 62,620
+     - FIGURE(placed cells, run 19)
+   * - SLVT share
+     - 17.4%
+     - FIGURE(SLVT share, run 19)
+   * - Placed cell area and utilization
+     - 9,574.5 um2, 58.1%
+     - FIGURE(final utilization, run 19)
+   * - Setup at SS, worst ``clk`` path
+     - +42.6 ps, no failing end
+     - FIGURE(setup slack at SS, run 19)
+   * - Freeze path, setup at SS
+     - +145.9 ps
+     - FIGURE(freeze setup slack at SS, run 19)
+   * - Raw TREADY path, setup at SS
+     - +117.6 ps
+     - FIGURE(raw TREADY setup slack at SS, run 19)
+   * - APB crossing bound, setup at SS
+     - +163.8 ps
+     - FIGURE(APB crossing slack at SS, run 19)
+   * - Hold at FF, both modes
+     - not read
+     - FIGURE(hold slack at FF, run 19)
+
+The placement figures use estimated wires and ideal clocks. The tree and the routed wires are still to come, and
+release 1.2's worst path had 31 ps of clock skew against it, so 42.6 ps at placement, 5% of the period, is not
+yet closure. The
+levers above are taken in order if the routed layout misses.
+
+Spares and revision from the first placement
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grade is built for metal-only fixes from the start. Spare clusters and the revision's tie cells and read legs
+are placed at the first placement by flow/spare_place.tcl, which flow/place.tcl sources after the timing-driven
+global placement when ``SPARE_REVISION`` is set (0x05 for the grade). They go in before the scan chains are
+stitched and before the clock tree is built. The rules of release 1.2 hold: the 20 um straight and 25 um wire
+reach from every standard-cell site to a spare flop and a spare gate of each kind, the 13-cell cluster, under 2%
+of the cells and of the cell area, and LVT, the threshold voltage that the block uses most.
+
+- Grid. The rows, the macros and their halos are written out, and flow/spare_grid.py divides the core evenly at
+  a pitch of at most 21 um, into 6 x 12 cells of 19.85 x 20.02 um. It drops the centres that fall on an SRAM or
+  its halo, and then adds one cluster at a time at the worst site until every site is within 17 um straight and
+  22 um of wire of a cluster centre, 3 um inside the final bounds. In run 18 that gives 53 clusters, 49 on the
+  grid and 4 added where the SRAM edges leave corners outside. The worst planned site is 15.71 um straight and
+  21.93 um of wire from its nearest centre.
+- Clusters. Each cluster starts in three rows about its centre: two SDFHx1, one ICGx2, NAND2, NOR2, AOI22, OAI22,
+  XOR2, two inverters, a buffer, a TIELO and a TIEHI. Every gate input is tied to the cluster's TIELO, and every
+  output drives a net of its own with no load. The spare gates and the tie nets are held against repair, so no
+  buffer lands on them.
+- Revision. For each of the eight bits of the revision byte a TIEHI and a TIELO are placed side by side beside the
+  response registers, each on a net of its own, with an AO22 read leg in front of ``u_regfile.rsp_read_data[i]``.
+  The leg takes the tie net on a read of the ID and the synthesized cone otherwise. Its select is built from the
+  registers that the RTL's decode reads (the synchronized request, armed, no write, and address 0x000). Synthesis
+  keeps the RTL's used tie cell inside its decode, and that cell is renamed ``decode_bitN`` so that the new pair
+  takes the names ``bitN_high`` and ``bitN_low``.
+- Flops. The spare flops' clock pins join the ``clk`` root net and their scan enables the ``scan_en`` net, with
+  their data inputs tied low. The tree builder then clocks them like any other register, the scan stitching
+  takes them into the chain of their strip by location, and the flow's hold repair treats their links like any
+  other.
+
+Release 1.2 kept spare flops off the leaves that clock port registers, because there the sinks came late to a
+signed-off tree and could move a port's hold. Here the tree is built with the spares in it, and the port budgets
+are timed with them in place, so that rule is not needed.
+
+In run 18 the stage adds 719 cells: 53 clusters of 13, the 16 tie cells, the 8 legs and 6 cells of the select.
+That is 1.15% of the 62,620 placed cells and about 102 um2, 1.07% of the placed cell area. ``make check-revision``
+(with revision 0x05) and ``make check-spare-coverage`` are part of ``make fast-checks``. The final layout reads
+FIGURE(worst site distance to a spare, straight and wire, run 19).
+
+Idle power
+~~~~~~~~~~
+
+The idle check runs at 833 ps. make gives its script the period of the design's clock, which the grade's patch
+sets to 0.833 ns, so the ``idle`` and ``workload`` windows are both simulated and powered at the grade's rate.
+
+SLVT does not threaten the idle limit. Of the 1.13 mW that release 1.3 leaks at TT, 1.03 mW is the SRAMs' estimate,
+which the cell idle ratio leaves out, and the standard cells leak about 0.10 mW (the design review, row G4). An
+SLVT cell leaks about ten times as much as its LVT twin at TT, so at the cap of 35% the cells would leak at most
+about 0.10 x (0.65 + 0.35 x 10) = 0.4 mW, 0.3 mW more than in release 1.3. Release 1.3's cells draw 2.88 mW idle
+and 27.18 mW under load at TT (10.59%). At 833 ps the switching and internal power grow by 943 / 833 and leakage
+does not, which gives about 3.25 mW and 30.8 mW, and the extra leakage brings them to about 3.55 mW and 31.1 mW, an
+idle ratio of about 11.4% against the limit of 15%. SLVT is therefore bounded by the cap and by hold at FF, and its
+share is reported with the results.
+
+The grade reads an idle ratio of FIGURE(idle ratio at 833 ps, run 19) with FIGURE(SLVT share, run 19) of its
+cells in SLVT.
+
+The mutant of the frame counter that never rests (section Verification) changes no port, and its cost is idle
+power, which no check had measured. It is measured once on the grade: the idle check runs on a build of the grade
+with tests/cases/mutants/frame_counter_rest.patch applied, and its figure, FIGURE(idle ratio with the frame
+counter mutant, 833 ps), stands beside the design's.
+
 Verification
 ------------
 
