@@ -15,7 +15,7 @@ FAST_MAKE = $(MAKE) --no-print-directory BUILD=$(FAST_DIR) DESIGN=$(FAST_DESIGN)
   SCAN_CHAINS=$(FAST_LAYOUT)/scan_chains.txt REVISION=0x05 SPARE_REVISION=0x05 \
   LAYOUT_CHECKS="check-revision check-spare-coverage" LAYOUT_CHECK_TESTS="tests/revision_check_bad.sh tests/spare_coverage_bad.sh"
 
-.PHONY: fast-src fast-synth fast-place fast-place-paths fast-final fast-checks fast-test-checks fast-handoff fast-handoff-check \
+.PHONY: fast-src fast-synth fast-place fast-place-paths fast-rest-idle fast-final fast-checks fast-test-checks fast-handoff fast-handoff-check \
   fast-early
 
 ifeq ($(BUILD),build)
@@ -54,5 +54,22 @@ fast-handoff: fast-final
 
 fast-handoff-check:
 	@$(FAST_MAKE) handoff-check HANDOFF_DIR=$(FAST_DIR)/handoff HANDOFF_CHECK_DIR=$(FAST_CHECKS_DIR)/handoff
+
+# IDLE POWER OF THE FRAME COUNTER THAT NEVER RESTS
+# The mutant is free at the ports and costs only idle power, so the grade is built once more with it and the idle
+# check is run on that layout. It stays out of make signoff.
+REST_DIR := build/fast_rest
+REST_PATCHES := $(FAST_PATCHES) tests/cases/mutants/frame_counter_rest.patch
+REST_DESIGN := $(REST_DIR)/design.json
+
+$(REST_DIR)/src.inputs: FORCE
+	$(call stamp,$(REST_PATCHES) $(shell find $(ECO_SOURCES) -type f | sort),)
+
+$(REST_DESIGN): $(REST_DIR)/src.inputs
+	$(call patch_sources,$(REST_DIR),$(REST_PATCHES))
+
+fast-rest-idle: $(REST_DESIGN)
+	@$(MAKE) --no-print-directory BUILD=$(REST_DIR) DESIGN=$(REST_DESIGN) CONFIG=$(FAST_CONFIG) \
+	  CHECKS_DIR=$(REST_DIR)/checks SPARE_REVISION=0x05 final check-idle-ratio
 
 endif

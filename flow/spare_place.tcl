@@ -202,6 +202,49 @@ regexp {"centres_um": \[(.*)\]} [read $grid_file] -> centres_text
 close $grid_file
 set centres [regexp -all -inline {[-0-9.]+} $centres_text]
 
+# CORRIDOR MOUTHS
+# Every wire between the two halves of the inverter passes the corridor between the point pair and the macro
+# band. Clusters of the grid row that falls into the corridor above the point pair overflowed its horizontal
+# edges by one track at global route (run 19), so a centre there moves sideways until it stands corridor_clearance
+# clear of the pair's halos. From there a cluster still reaches the middle of the corridor within the planning
+# bounds, since the pair is 21 um wide.
+set corridor_clearance 6.0
+set point_boxes {}
+set band_bottom {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set halo [$inst getHalo]
+  set margin [expr {$halo eq "NULL" ? 0 : [$halo xMin]}]
+  if {[string match *u_point* [$inst getName]]} {
+    lappend point_boxes [list [expr {([$box xMin] - $margin) / double($dbu)}] [expr {([$box xMax] + $margin) / double($dbu)}] \
+      [expr {([$box yMax] + $margin) / double($dbu)}]]
+  } elseif {[string match *u_rowsum* [$inst getName]] || [string match *u_prefix* [$inst getName]]} {
+    set bottom [expr {([$box yMin] - $margin) / double($dbu)}]
+    if {$band_bottom eq "" || $bottom < $band_bottom} {
+      set band_bottom $bottom
+    }
+  }
+}
+set corridor_left [tcl::mathfunc::min {*}[lmap box $point_boxes { lindex $box 0 }]]
+set corridor_right [tcl::mathfunc::max {*}[lmap box $point_boxes { lindex $box 1 }]]
+set corridor_bottom [tcl::mathfunc::min {*}[lmap box $point_boxes { lindex $box 2 }]]
+set moved {}
+foreach {centre_x centre_y} $centres {
+  if {$centre_y > $corridor_bottom && $centre_y < $band_bottom
+      && $centre_x > $corridor_left - $corridor_clearance && $centre_x < $corridor_right + $corridor_clearance} {
+    if {$centre_x - $corridor_left < $corridor_right - $centre_x} {
+      set centre_x [expr {$corridor_left - $corridor_clearance}]
+    } else {
+      set centre_x [expr {$corridor_right + $corridor_clearance}]
+    }
+  }
+  lappend moved $centre_x $centre_y
+}
+set centres $moved
+
 # Every spare input is tied low by the cluster's own TIELO, and every spare output drives a net of its own with
 # no load, the TIEHI's too, so that a later fix only reconnects pins. The spare flops hang
 # on the clock root and scan_en like every other register, and the tree builder and the scan enable tree take
