@@ -10,12 +10,15 @@ FAST_CONFIG := signoff/hornsea_dqc_fast.toml
 FAST_LAYOUT := $(FAST_DIR)/layout
 FAST_CHECKS_DIR := $(FAST_DIR)/checks
 FAST_SIGNOFF_DIR := build/signoff/hornsea_dqc_fast
+# The grade keeps release 1.3's pins. make fast-pin-table writes the table again from release 1.3's final DEF,
+# and sign-off's frozen check holds the grade's layout to that DEF.
+FAST_PIN_TABLE := flow/pins_release_1_3.txt
 FAST_MAKE = $(MAKE) --no-print-directory BUILD=$(FAST_DIR) DESIGN=$(FAST_DESIGN) CONFIG=$(FAST_CONFIG) \
   CHECKS_DIR=$(FAST_CHECKS_DIR) SIGNOFF_DIR=$(FAST_SIGNOFF_DIR) POWER_CONFIG=$(FAST_CONFIG) \
-  SCAN_CHAINS=$(FAST_LAYOUT)/scan_chains.txt REVISION=0x05 SPARE_REVISION=0x05 \
+  SCAN_CHAINS=$(FAST_LAYOUT)/scan_chains.txt REVISION=0x05 SPARE_REVISION=0x05 PIN_TABLE=$(FAST_PIN_TABLE) \
   LAYOUT_CHECKS="check-revision check-spare-coverage" LAYOUT_CHECK_TESTS="tests/revision_check_bad.sh tests/spare_coverage_bad.sh"
 
-.PHONY: fast-src fast-synth fast-place fast-place-paths fast-rest-idle fast-final fast-checks fast-test-checks fast-handoff fast-handoff-check \
+.PHONY: fast-src fast-pin-table fast-synth fast-place fast-place-paths fast-rest-idle fast-lef-compare fast-final fast-checks fast-test-checks fast-handoff fast-handoff-check \
   fast-early
 
 ifeq ($(BUILD),build)
@@ -27,6 +30,10 @@ $(FAST_DESIGN): $(FAST_DIR)/src.inputs
 	$(call patch_sources,$(FAST_DIR),$(FAST_PATCHES))
 
 fast-src: $(FAST_DESIGN)
+
+fast-pin-table: metal-final
+	python3 scripts/pin_table.py --def $(METAL_LAYOUT)/final.def --label "the final DEF of release 1.3" \
+	  --output $(FAST_PIN_TABLE)
 
 fast-synth: $(FAST_DESIGN)
 	@$(FAST_MAKE) synth
@@ -43,8 +50,13 @@ fast-early: fast-place
 fast-final: $(FAST_DESIGN)
 	@$(FAST_MAKE) final
 
-fast-checks: fast-final
-	@$(FAST_MAKE) checks
+# The own checks, and the abstract against release 1.3's: footprint and signal pins equal, power pins kept.
+fast-checks: fast-final metal-final
+	@status=0; $(FAST_MAKE) checks || status=1; $(MAKE) --no-print-directory fast-lef-compare || status=1; \
+	[ $$status -eq 0 ]
+
+fast-lef-compare:
+	@python3 scripts/lef_compare.py --reference $(METAL_LAYOUT)/final.lef --lef $(FAST_LAYOUT)/final.lef --macro $(TOP)
 
 fast-test-checks: fast-final
 	@$(FAST_MAKE) test-checks
@@ -70,6 +82,6 @@ $(REST_DESIGN): $(REST_DIR)/src.inputs
 
 fast-rest-idle: $(REST_DESIGN)
 	@$(MAKE) --no-print-directory BUILD=$(REST_DIR) DESIGN=$(REST_DESIGN) CONFIG=$(FAST_CONFIG) \
-	  CHECKS_DIR=$(REST_DIR)/checks SPARE_REVISION=0x05 final check-idle-ratio
+	  CHECKS_DIR=$(REST_DIR)/checks SPARE_REVISION=0x05 PIN_TABLE=$(FAST_PIN_TABLE) final check-idle-ratio
 
 endif

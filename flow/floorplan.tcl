@@ -156,7 +156,12 @@ tapcell -distance 25 \
   -row_min_width $min_row_width
 
 # PINS
-source $flow_dir/pins.tcl
+# A layout that must keep the pins of an earlier one takes them from its pin table.
+if {[info exists ::env(PIN_TABLE)] && $::env(PIN_TABLE) ne ""} {
+  source $flow_dir/pins_table.tcl
+} else {
+  source $flow_dir/pins.tcl
+}
 
 # SCAN FLOPS
 # The constraints follow the swap, since they bind to the instances by name.

@@ -4,18 +4,22 @@ SYNTH_NETLIST ?= build/synth/hornsea_dqc.v
 FUNC_SDC ?= constraints/hornsea_dqc_func.sdc
 LAYOUT_DIR ?= build/layout
 PNR_THREADS ?= 4
-# A revision byte here builds the spare cells and the revision's read legs at placement.
+# A revision byte here builds the spare cells and the revision's read legs at placement. A pin table gives every
+# signal pin the place that it has in an earlier layout, and PDN_REINFORCED = 1 adds to the power grid below M8.
 SPARE_REVISION ?=
+PIN_TABLE ?=
+PDN_REINFORCED ?=
 OPENROAD ?= openroad
 FLOW_HOME ?= /opt/orfs/flow
 
 LAYOUT_ENV = FLOW_HOME=$(FLOW_HOME) LAYOUT_DIR=$(abspath $(LAYOUT_DIR)) SYNTH_NETLIST=$(abspath $(SYNTH_NETLIST)) \
-  FUNC_SDC=$(abspath $(FUNC_SDC)) PNR_THREADS=$(PNR_THREADS) PNR_HOOK=$(PNR_HOOK) SPARE_REVISION=$(SPARE_REVISION)
+  FUNC_SDC=$(abspath $(FUNC_SDC)) PNR_THREADS=$(PNR_THREADS) PNR_HOOK=$(PNR_HOOK) SPARE_REVISION=$(SPARE_REVISION) \
+  PIN_TABLE=$(if $(PIN_TABLE),$(abspath $(PIN_TABLE))) PDN_REINFORCED=$(PDN_REINFORCED)
 CHECK_ENV = FLOW_HOME=$(FLOW_HOME) FLOORPLAN_DEF=$(LAYOUT_DIR)/2_floorplan.def PLACED_DEF=$(LAYOUT_DIR)/3_place.def \
   SCAN_CHAINS=$(LAYOUT_DIR)/scan_chains.txt
 
 FLOORPLAN_INPUTS = $(SYNTH_NETLIST) $(FUNC_SDC) flow/setup.tcl flow/floorplan.cfg flow/floorplan.tcl flow/pins.tcl \
-  flow/scan.tcl flow/pdn.tcl $(PNR_HOOK)
+  flow/pins_table.tcl flow/scan.tcl flow/pdn.tcl $(PIN_TABLE) $(PNR_HOOK)
 PLACE_INPUTS = $(LAYOUT_DIR)/2_floorplan.odb $(FUNC_SDC) flow/setup.tcl flow/floorplan.cfg flow/pins.tcl flow/scan.tcl \
   flow/place.tcl flow/spare_place.tcl flow/spare_grid.py $(PNR_HOOK)
 
@@ -29,7 +33,8 @@ layout-picture: $(LAYOUT_DIR)/3_place.png
 # holds their checksums and is rewritten only when they differ.
 $(LAYOUT_DIR)/2_floorplan.inputs: layout-inputs $(SYNTH_NETLIST)
 	@mkdir -p $(@D)
-	@{ echo "$(TOOL_VERSIONS)"; echo "core period $(CORE_PERIOD_PS) ps"; sha256sum $(FLOORPLAN_INPUTS); } > $@.new
+	@{ echo "$(TOOL_VERSIONS)"; echo "core period $(CORE_PERIOD_PS) ps, pin table $(PIN_TABLE), grid $(PDN_REINFORCED)"; \
+	  sha256sum $(FLOORPLAN_INPUTS); } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(LAYOUT_DIR)/3_place.inputs: $(LAYOUT_DIR)/2_floorplan.odb layout-inputs

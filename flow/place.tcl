@@ -14,8 +14,11 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # GLOBAL PLACEMENT
 # A first placement without the pins lets them move to their logic, along the sides that the floorplan gave them.
+# Pins from a pin table stay where the floorplan put them.
 global_placement -skip_io -density $place_density
-source $flow_dir/pins.tcl
+if {![info exists ::env(PIN_TABLE)] || $::env(PIN_TABLE) eq ""} {
+  source $flow_dir/pins.tcl
+}
 global_placement -timing_driven -density $place_density
 
 # SPARE CELLS
