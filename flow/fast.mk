@@ -18,7 +18,7 @@ FAST_MAKE = $(MAKE) --no-print-directory BUILD=$(FAST_DIR) DESIGN=$(FAST_DESIGN)
   SCAN_CHAINS=$(FAST_LAYOUT)/scan_chains.txt REVISION=0x05 SPARE_REVISION=0x05 PIN_TABLE=$(FAST_PIN_TABLE) \
   LAYOUT_CHECKS="check-revision check-spare-coverage" LAYOUT_CHECK_TESTS="tests/revision_check_bad.sh tests/spare_coverage_bad.sh"
 
-.PHONY: fast-src fast-pin-table fast-synth fast-place fast-place-paths fast-rest-idle fast-lef-compare fast-final fast-checks fast-test-checks fast-handoff fast-handoff-check \
+.PHONY: fast-picture fast-src fast-pin-table fast-synth fast-place fast-place-paths fast-rest-idle fast-lef-compare fast-final fast-checks fast-test-checks fast-handoff fast-handoff-check \
   fast-early
 
 ifeq ($(BUILD),build)
@@ -66,6 +66,12 @@ fast-handoff: fast-final
 
 fast-handoff-check:
 	@$(FAST_MAKE) handoff-check HANDOFF_DIR=$(FAST_DIR)/handoff HANDOFF_CHECK_DIR=$(FAST_CHECKS_DIR)/handoff
+
+# The grade's cells with its M7 wiring over them, for the README.
+fast-picture: fast-final
+	@QT_QPA_PLATFORM=offscreen FLOW_HOME=$(FLOW_HOME) LAYOUT_DEF=$(FAST_LAYOUT)/final.def LAYOUT_LAYERS=M7 \
+	  LAYOUT_RESOLUTION=0.2 LAYOUT_PNG=$(FAST_LAYOUT)/final_wires.png $(OPENROAD) -no_init -exit flow/picture.tcl \
+	  > $(FAST_LAYOUT)/final_wires.log 2>&1 || { tail -20 $(FAST_LAYOUT)/final_wires.log; exit 1; }
 
 # IDLE POWER OF THE FRAME COUNTER THAT NEVER RESTS
 # The mutant is free at the ports and costs only idle power, so the grade is built once more with it and the idle
