@@ -184,6 +184,15 @@ Runs
      -
      -
      - 8,348 synthesized
+   * - 19 (19_grade_first_signoff.rst)
+     - ee3a44a
+     - release 2.0 grade: GDS and whole sign-off, SIGNOFF FAIL on ir (19.4 / 17.3 mV against 16.7) and record
+     - +38.3 ps
+     - 0
+     - +5.5 ps
+     - 0
+     - 0
+     - 9,964
 
 WNS is setup at SS and hold at FF, from sign-off's own extraction where the run reached it. Cell area is
 sign-off's, without fill, decap and taps.
