@@ -180,9 +180,13 @@ check-idle-ratio: $(FINAL_NETLIST) $(FINAL_DEF) $(CHECK_SPEF) $(FUNC_SDC) $(CELL
 # LEAKAGE AND FEED PITCH
 # Both take the workload activity that check-idle-ratio records, and neither is part of the checks. The SRAM
 # views are typical only, so the SRAM leakage is the same estimate at every corner. The drop is computed at
-# the sign-off configuration's feed points and at twice their pitch.
+# the sign-off configuration's feed points and at twice their pitch, with the SRAM analysis powers of its [power]
+# table. A bound in mV for a rail (IR_VDD_LIMIT_MV, IR_VSS_LIMIT_MV) fails the check when the drop at the
+# nominal points is over it, and a rail without one is reported only.
 WORKLOAD_SAIF = $(CHECKS_DIR)/idle_ratio/workload.saif
 POWER_CONFIG ?= signoff/hornsea_dqc.toml
+IR_VDD_LIMIT_MV ?=
+IR_VSS_LIMIT_MV ?=
 IR_FIGURES := $(foreach rail,VDD VSS,$(foreach pitch,nominal double,$(rail)_$(pitch)_drop_mv $(rail)_$(pitch)_drop_pct))
 
 .PHONY: check-leakage check-ir-pitch
@@ -216,7 +220,8 @@ check-ir-pitch: $(FINAL_DEF) $(CHECK_SPEF) $(FUNC_SDC) $(POWER_CONFIG)
 	rm -f $$figures $(CHECKS_DIR)/ir_pitch/instance_power.txt; \
 	for step in power grid; do \
 	  $(CHECKS_ENV) CHECK_DIR=$(CHECKS_DIR)/ir_pitch CHECK_IR_STEP=$$step CHECK_SDC=$(FUNC_SDC) CHECK_SAIF=$(WORKLOAD_SAIF) \
-	    CHECK_SAIF_SCOPE=$(BENCH_TOP)/dut CHECK_POWER_CONFIG=$(POWER_CONFIG) $(OPENROAD) -no_init -exit scripts/ir_pitch.tcl \
+	    CHECK_SAIF_SCOPE=$(BENCH_TOP)/dut CHECK_POWER_CONFIG=$(POWER_CONFIG) CHECK_IR_VDD_LIMIT_MV=$(IR_VDD_LIMIT_MV) \
+	    CHECK_IR_VSS_LIMIT_MV=$(IR_VSS_LIMIT_MV) $(OPENROAD) -no_init -exit scripts/ir_pitch.tcl \
 	    > $(CHECKS_DIR)/ir_pitch/ir_pitch_$$step.log 2>&1; \
 	  status=$$?; grep -E '^(VDD|VSS|FIGURE|CHECK)' $(CHECKS_DIR)/ir_pitch/ir_pitch_$$step.log; \
 	  if [ $$status -ne 0 ] || ! grep -q '^CHECK PASS' $(CHECKS_DIR)/ir_pitch/ir_pitch_$$step.log; then \
@@ -272,7 +277,7 @@ TEST_ENV = $(CHECKS_ENV) CHECKS_DIR=$(CHECKS_DIR) LAYOUT_DIR=$(LAYOUT_DIR) SIGNO
   FINAL_NETLIST=$(FINAL_NETLIST) SCAN_CHAINS=$(SCAN_CHAINS) SYNTH_NETLIST=$(SYNTH_NETLIST) FUNC_SDC=$(FUNC_SDC) \
   CHECK_SDC=$(FUNC_SDC) RTL_FILES="$(RTL_FILES)" BENCH_FILES="$(BENCH_FILES)" BENCH_TOP=$(BENCH_TOP) PERIOD_NS=$(PERIOD_NS) \
   REVISION=$(REVISION) FROZEN_CONFIG=$(FROZEN_CONFIG) FROZEN_SUMMARY=$(FROZEN_SUMMARY) \
-  SPARE_COVERAGE_ARGS="$(SPARE_COVERAGE_ARGS)" EQ_NAMES=$(EQ_NAMES)
+  SPARE_COVERAGE_ARGS="$(SPARE_COVERAGE_ARGS)" EQ_NAMES=$(EQ_NAMES) POWER_CONFIG=$(POWER_CONFIG)
 
 test-checks: $(FINAL_NETLIST) $(FINAL_DEF) $(SCAN_CHAINS) $(SYNTH_NETLIST) $(CHECK_SPEF) $(CELL_MODELS) $(EQ_NAMES)
 	@mkdir -p $(CHECKS_DIR)

@@ -4,14 +4,75 @@ source [file join [file dirname [info script]] read_layout.tcl]
 set supply 0.7
 set power_list $check_dir/instance_power.txt
 
+# SIGN-OFF CONFIGURATION
+# The feed points and the SRAM analysis powers may stand in any file that the configuration includes. Included
+# paths count from the project's top folder, as sign-off reads them.
+set config [check_env CHECK_POWER_CONFIG]
+set channel [open [need_file $config]]
+set config_lines [split [read $channel] \n]
+close $channel
+foreach line $config_lines {
+  if {![regexp {^include\s*=} $line]} {
+    continue
+  }
+  if {![regexp {^include\s*=\s*\[(.*)\]\s*(#.*)?$} $line -> names]} {
+    check_fail "cannot read the include line of $config: $line"
+  }
+  foreach {match name} [regexp -all -inline {"([^"]+)"} $names] {
+    set channel [open [need_file $name]]
+    lappend config_lines {*}[split [read $channel] \n]
+    close $channel
+  }
+}
+
+# The SRAM analysis powers in mW, from the one macro_mw line of the [power] table.
+proc macro_powers {lines} {
+  set table ""
+  set powers {}
+  set found 0
+  foreach line $lines {
+    if {[regexp {^\s*\[+\s*([A-Za-z0-9_.]+)\s*\]+} $line -> table] || $table ne "power"
+        || ![regexp {^\s*macro_mw\s*=} $line]} {
+      continue
+    }
+    if {![regexp {^\s*macro_mw\s*=\s*\{([^\}]*)\}\s*(#.*)?$} $line -> body] || [incr found] > 1} {
+      check_fail "cannot read \[power\] macro_mw, or it is given twice: $line"
+    }
+    foreach item [split $body ,] {
+      if {![regexp {^\s*"?([A-Za-z0-9_]+)"?\s*=\s*([0-9.eE+-]+)\s*$} $item -> master milliwatts]
+          || ![string is double -strict $milliwatts]} {
+        check_fail "cannot read the macro_mw entry '$item'"
+      }
+      dict set powers $master $milliwatts
+    }
+  }
+  if {$found == 0} {
+    check_fail "no \[power\] macro_mw in $::config or its includes"
+  }
+  return $powers
+}
+
 # The solver read far more drop with the cell libraries loaded than with the same instance powers on the bare
 # layout (0.7 V against 17 mV at 73 mW), so the powers are written by one session and the grid is solved in
 # a second one that reads the layout alone.
 if {[check_env CHECK_IR_STEP] eq "power"} {
   set corner TT
+  array set macro_mw [macro_powers $config_lines]
   read_cells
   read_corners [list $corner]
   read_final_def
+
+  # Every SRAM of the layout draws the configuration's analysis power for its master, on top of its Liberty
+  # power, since the SRAM views hold typical pin power only.
+  set sram_figures {}
+  foreach master [lsort -unique [lmap inst [[ord::get_db_block] getInsts] {[$inst getMaster] getName}]] {
+    if {[[[ord::get_db] findMaster $master] isBlock]} {
+      if {![info exists macro_mw($master)]} {
+        check_fail "no analysis power for $master in \[power\] macro_mw of $config"
+      }
+      lappend sram_figures ir_${master}_mw $macro_mw($master)
+    }
+  }
   check_linked
   read_parasitics
   read_mode [check_env CHECK_SDC]
@@ -30,10 +91,7 @@ if {[check_env CHECK_IR_STEP] eq "power"} {
     check_fail [format "only %.1f%% of pins are annotated from %s" $annotated_pct $saif]
   }
 
-  # SRAM POWER
-  # The SRAM views hold typical pin power only. Each macro also draws the specification's analysis figure
-  # for its size, added to its Liberty power.
-  array set macro_mw {fakeram_256x128 5.0 fakeram7_256x32 2.0 fakeram7_128x64 2.0}
+  # INSTANCE POWER
   set scene [sta::cmd_scene]
   set block_watts 0.0
   set channel [open $power_list w]
@@ -52,7 +110,7 @@ if {[check_env CHECK_IR_STEP] eq "power"} {
   }
   close $channel
   write_figures $check_dir/ir_power.txt [list ir_corner $corner ir_annotated_pct [format %.1f $annotated_pct] \
-    ir_block_power_mw [format %.3f [expr {$block_watts * 1e3}]]]
+    {*}$sram_figures ir_block_power_mw [format %.3f [expr {$block_watts * 1e3}]]]
   puts "CHECK PASS ir_pitch: instance powers written to $power_list"
   exit 0
 }
@@ -100,10 +158,8 @@ foreach {layer ohms} {
 # FEED POINTS
 # The nominal points are the sign-off configuration's own. Double pitch keeps every other fed strap and
 # every other point along it, counted from the lowest x and y.
-set config [need_file [check_env CHECK_POWER_CONFIG]]
-set channel [open $config]
 set rail ""
-foreach line [split [read $channel] \n] {
+foreach line $config_lines {
   if {[regexp {^sources\.(\w+)\s*=\s*\[\s*$} $line -> rail]} {
     set points($rail) {}
   } elseif {$rail ne "" && [regexp {^\s*\[\s*"} $line]} {
@@ -114,12 +170,25 @@ foreach line [split [read $channel] \n] {
     set rail ""
   }
 }
-close $channel
 set rails {VDD VSS}
 foreach rail $rails {
   if {![info exists points($rail)] || [llength $points($rail)] == 0} {
-    check_fail "no sources.$rail in $config"
+    check_fail "no sources.$rail in $config or its includes"
   }
+}
+
+# BOUNDS
+# A rail's bound in mV, where one is given, holds its drop at the nominal points. Without one the drop is
+# only reported.
+foreach rail $rails {
+  set name CHECK_IR_${rail}_LIMIT_MV
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    continue
+  }
+  if {![string is double -strict $::env($name)] || $::env($name) <= 0.0} {
+    check_fail "$name is not a positive number: $::env($name)"
+  }
+  set limit_mv($rail) $::env($name)
 }
 
 proc every_other {values} {
@@ -189,5 +258,22 @@ foreach rail $rails {
   }
 }
 
+# The figures are written before the bounds are judged, so that a failing run still reports both rails.
+set over {}
+foreach rail $rails {
+  if {![info exists limit_mv($rail)]} {
+    puts "$rail nominal: [dict get $figures ${rail}_nominal_drop_mv] mV, no bound"
+    continue
+  }
+  lappend figures ${rail}_nominal_limit_mv $limit_mv($rail)
+  set drop_mv [dict get $figures ${rail}_nominal_drop_mv]
+  puts "$rail nominal: $drop_mv mV against a bound of $limit_mv($rail) mV"
+  if {$drop_mv > $limit_mv($rail)} {
+    lappend over "$rail $drop_mv mV over $limit_mv($rail) mV at [dict get $figures ${rail}_nominal_worst_at]"
+  }
+}
 write_figures $check_dir/ir_pitch.txt $figures
+if {[llength $over]} {
+  check_fail "static drop at the nominal points: [join $over {; }]"
+}
 puts "CHECK PASS ir_pitch: static drop of both rails at the nominal and at twice the feed pitch"
