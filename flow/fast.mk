@@ -2,7 +2,8 @@
 # The grade is the release 1.3 function built again from RTL at 833 ps, in the outline and with the pins of
 # release 1.3. Its sources are those of release 1.3 with the grade's own patches applied after the released ones,
 # and the whole flow is this Makefile again with BUILD and DESIGN pointed at the copy. The spare clusters and the
-# revision's read legs go in at placement.
+# revision's read legs go in at placement. Its grid has M8 straps between release 1.3's and a denser grid over the
+# alpha pair, and the own drop check holds VDD to 16.7 mV and VSS to 14.6 mV.
 FAST_DIR := build/fast
 FAST_PATCHES := $(METAL_PATCHES) eco/fast_grade.patch
 FAST_DESIGN := $(FAST_DIR)/design.json
@@ -16,7 +17,9 @@ FAST_PIN_TABLE := flow/pins_release_1_3.txt
 FAST_MAKE = $(MAKE) --no-print-directory BUILD=$(FAST_DIR) DESIGN=$(FAST_DESIGN) CONFIG=$(FAST_CONFIG) \
   CHECKS_DIR=$(FAST_CHECKS_DIR) SIGNOFF_DIR=$(FAST_SIGNOFF_DIR) POWER_CONFIG=$(FAST_CONFIG) \
   SCAN_CHAINS=$(FAST_LAYOUT)/scan_chains.txt REVISION=0x05 SPARE_REVISION=0x05 PIN_TABLE=$(FAST_PIN_TABLE) \
-  LAYOUT_CHECKS="check-revision check-spare-coverage" LAYOUT_CHECK_TESTS="tests/revision_check_bad.sh tests/spare_coverage_bad.sh"
+  PDN_REINFORCED=1 IR_VDD_LIMIT_MV=16.7 IR_VSS_LIMIT_MV=14.6 \
+  LAYOUT_CHECKS="check-revision check-spare-coverage check-ir-pitch" \
+  LAYOUT_CHECK_TESTS="tests/revision_check_bad.sh tests/spare_coverage_bad.sh"
 
 .PHONY: fast-picture fast-src fast-pin-table fast-synth fast-place fast-place-paths fast-rest-idle fast-lef-compare fast-final fast-checks fast-test-checks fast-handoff fast-handoff-check \
   fast-early
@@ -88,6 +91,6 @@ $(REST_DESIGN): $(REST_DIR)/src.inputs
 
 fast-rest-idle: $(REST_DESIGN)
 	@$(MAKE) --no-print-directory BUILD=$(REST_DIR) DESIGN=$(REST_DESIGN) CONFIG=$(FAST_CONFIG) \
-	  CHECKS_DIR=$(REST_DIR)/checks SPARE_REVISION=0x05 PIN_TABLE=$(FAST_PIN_TABLE) final check-idle-ratio
+	  CHECKS_DIR=$(REST_DIR)/checks SPARE_REVISION=0x05 PIN_TABLE=$(FAST_PIN_TABLE) PDN_REINFORCED=1 final check-idle-ratio
 
 endif

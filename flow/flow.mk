@@ -5,7 +5,8 @@ FUNC_SDC ?= constraints/hornsea_dqc_func.sdc
 LAYOUT_DIR ?= build/layout
 PNR_THREADS ?= 4
 # A revision byte here builds the spare cells and the revision's read legs at placement. A pin table gives every
-# signal pin the place that it has in an earlier layout, and PDN_REINFORCED = 1 adds to the power grid below M8.
+# signal pin the place that it has in an earlier layout, and PDN_REINFORCED = 1 adds M8 straps between the
+# existing ones and a denser grid over the alpha pair.
 SPARE_REVISION ?=
 PIN_TABLE ?=
 PDN_REINFORCED ?=
