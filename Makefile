@@ -135,30 +135,34 @@ early: place
 early-synth: $(SYNTH_NETLIST)
 	signoff run $(CONFIG) --early $(SYNTH_NETLIST) -j $(THREADS) --out $(BUILD)/signoff/early_synth
 
+# The sign-off command takes its own core count, which changes no layout: the flow's thread count is pinned by
+# THREADS, since the layouts repeat exactly only at the same count.
+SIGNOFF_CORES ?= $(THREADS)
+
 # The sign-off command first, then the project's own checks, whatever the command gave. make signoff judges
 # release 1.3, the metal-only layout of flow/metal.mk, and then release 2.0, the grade of flow/fast.mk; make
 # signoff-1.2 the spare layout of flow/spare.mk that it
 # starts from, make signoff-1.1 the ECO layout of flow/patch.mk, and make signoff-base the layout of release 1.0.
 signoff: metal-final fast-final
-	status=0; signoff run $(METAL_CONFIG) -j $(THREADS) || status=1; $(MAKE) --no-print-directory metal-checks || status=1; \
-	signoff run $(FAST_CONFIG) -j $(THREADS) || status=1; $(MAKE) --no-print-directory fast-checks || status=1; \
+	status=0; signoff run $(METAL_CONFIG) -j $(SIGNOFF_CORES) || status=1; $(MAKE) --no-print-directory metal-checks || status=1; \
+	signoff run $(FAST_CONFIG) -j $(SIGNOFF_CORES) || status=1; $(MAKE) --no-print-directory fast-checks || status=1; \
 	[ $$status -eq 0 ]
 
-# Release 2.0 alone, the 1.2 GHz grade built from RTL.
-signoff-2.0: fast-final
-	status=0; signoff run $(FAST_CONFIG) -j $(THREADS) || status=1; $(MAKE) --no-print-directory fast-checks || status=1; \
+# Release 2.0 alone, the 1.2 GHz grade built from RTL. Its frozen check reads release 1.3's final DEF.
+signoff-2.0: metal-final fast-final
+	status=0; signoff run $(FAST_CONFIG) -j $(SIGNOFF_CORES) || status=1; $(MAKE) --no-print-directory fast-checks || status=1; \
 	[ $$status -eq 0 ]
 
 signoff-1.2: spare-final
-	status=0; signoff run $(SPARE_CONFIG) -j $(THREADS) || status=1; $(MAKE) --no-print-directory spare-checks || status=1; \
+	status=0; signoff run $(SPARE_CONFIG) -j $(SIGNOFF_CORES) || status=1; $(MAKE) --no-print-directory spare-checks || status=1; \
 	[ $$status -eq 0 ]
 
 signoff-1.1: eco-final
-	status=0; signoff run $(ECO_CONFIG) -j $(THREADS) || status=1; $(MAKE) --no-print-directory eco-checks || status=1; \
+	status=0; signoff run $(ECO_CONFIG) -j $(SIGNOFF_CORES) || status=1; $(MAKE) --no-print-directory eco-checks || status=1; \
 	[ $$status -eq 0 ]
 
 signoff-base: final
-	status=0; signoff run $(CONFIG) -j $(THREADS) || status=1; $(MAKE) --no-print-directory checks || status=1; \
+	status=0; signoff run $(CONFIG) -j $(SIGNOFF_CORES) || status=1; $(MAKE) --no-print-directory checks || status=1; \
 	[ $$status -eq 0 ]
 
 # MUTANT PROOFS
