@@ -35,6 +35,24 @@ hornsea_dqc_eco,setup_slack_ns,0.03789
 hornsea_dqc_eco,synth_cells,58046
 hornsea_dqc_eco,timed_endpoints,40818
 hornsea_dqc_eco,wire_length_um,429739
+hornsea_dqc_fast,bench_cycles_per_row,12
+hornsea_dqc_fast,bench_idle_end_ns,6291.6
+hornsea_dqc_fast,bench_idle_start_ns,2959.6
+hornsea_dqc_fast,bench_load_end_ns,18340.6
+hornsea_dqc_fast,bench_load_start_ns,10663.6
+hornsea_dqc_fast,cell_area_um2,9963.87
+hornsea_dqc_fast,core_area_um2,28612.5
+hornsea_dqc_fast,die_area_um2,29393.4
+hornsea_dqc_fast,excepted_endpoints,2860
+hornsea_dqc_fast,exceptions,17
+hornsea_dqc_fast,hold_slack_ns,0.005579
+hornsea_dqc_fast,max_delays_ns,10.833
+hornsea_dqc_fast,period_ns,0.833
+hornsea_dqc_fast,power_mw,83.1362
+hornsea_dqc_fast,setup_slack_ns,0.022915
+hornsea_dqc_fast,synth_cells,59367
+hornsea_dqc_fast,timed_endpoints,41042
+hornsea_dqc_fast,wire_length_um,434382
 hornsea_dqc_metal,bench_cycles_per_row,12
 hornsea_dqc_metal,bench_idle_end_ns,6753.8
 hornsea_dqc_metal,bench_idle_start_ns,2981.8
