@@ -193,6 +193,15 @@ Runs
      - 0
      - 0
      - 9,964
+   * - 20 (20_grade_signoff.rst)
+     - 043b307
+     - release 2.0 grade with the reinforced grid: whole sign-off with --record, SIGNOFF PASS
+     - +22.9 ps
+     - 0
+     - +5.6 ps
+     - 0
+     - 0
+     - 9,964
 
 WNS is setup at SS and hold at FF, from sign-off's own extraction where the run reached it. Cell area is
 sign-off's, without fill, decap and taps.
