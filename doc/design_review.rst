@@ -341,9 +341,9 @@ each before they were locked. Row X1 is a finding on release 1.3 and its records
      - high
      - The grade keeps every port budget in picoseconds: 425, 380 and 470 ps, and 4 ns on APB. The raw TREADY
        cone is closed against 470 ps by its placement beside the east pins and by SLVT.
-     - sign-off's port timing of the grade at SS and FF (run 19); the raw TREADY slack of ``make
-       check-stall-paths`` in ``make fast-checks``, +117.6 ps at the first placement (run 18) and FIGURE(raw
-       TREADY setup slack at SS, run 19)
+     - sign-off's port timing of the grade at SS and FF (runs 19 and 20); the raw TREADY slack of ``make
+       check-stall-paths`` in ``make fast-checks``, +117.6 ps at the first placement (run 18) and +63.6 ps at
+       SS, +20.5 ps of hold at FF on the final layout (run 20)
    * - G2
      - The integration notes give the chip 3.8 mV on VDD and 5.6 mV on VSS of the 21 mV. At 833 ps the block
        draws about 13.4% more current, the chip's drop grows to about 4.3 mV and 6.4 mV, and the block's with the
@@ -353,9 +353,9 @@ each before they were locked. Row X1 is a finding on release 1.3 and its records
      - The locked limits hold the block's drop to 2.38% (16.7 mV) on each rail, and VSS is held to 2.09%
        (14.6 mV) on the project's grid analysis. Every M8 and M9 strap and feed point of release 1.3 stays, and
        the grid needs about 15% less resistance from the feed points to the cells.
-     - sign-off's IR check of the grade against 2.38% (run 19), FIGURE(static drop of VDD and VSS, sign-off,
-       run 19); the VSS figure of ``make check-ir-pitch`` on the grade against 14.6 mV, FIGURE(static drop of
-       VSS, grid analysis, run 19)
+     - sign-off's IR check of the grade against 2.38%: 19.4 and 17.3 mV with release 1.3's grid (run 19, failed),
+       13.2 and 9.31 mV with the reinforced grid (run 20); ``make check-ir-pitch`` in ``make fast-checks``, which
+       fails above 14.6 mV on VSS: 9.49 mV (run 20)
    * - G3
      - N = 4 adds about 972 um2 of synthesized area (run 00). In the frozen core of 28,612.5 um2 the starting
        utilization becomes 57.2%, against the specification's 54% and the floorplan check's 56%, and about 63%
@@ -365,8 +365,8 @@ each before they were locked. Row X1 is a finding on release 1.3 and its records
      - The sizing parameter stays at 3. The grade's synthesized cell area is bounded at 8,980 um2, which is 56%
        of the frozen core with the SRAMs.
      - the floorplan check's utilization and area figures on the grade: 8,348 um2 of cells and 53.79% at the
-       first placement (run 18), and ``make check-utilization`` in ``make fast-checks``, FIGURE(final
-       utilization, run 19)
+       first placement (run 18), and ``make check-utilization`` in ``make fast-checks``: 8,510.8 um2 of
+       synthesized cells by the kit's cell sizes, 54.36% starting and 59.82% final utilization (run 20)
    * - G4
      - The plan charged 1.13 mW of leakage to the idle ratio, but 1.03 mW of it is SRAM leakage, which the cell
        idle ratio leaves out. The cells leak about 0.10 mW at TT, so even at the 35% SLVT cap the idle ratio
@@ -376,7 +376,7 @@ each before they were locked. Row X1 is a finding on release 1.3 and its records
      - The SLVT share is bounded by the 35% cap and by hold at FF. make gives the idle check the design's
        clock, 833 ps for the grade.
      - ``make check-idle-ratio`` and ``make check-slvt-share`` in ``make fast-checks``: 17.4% SLVT at the first
-       placement (run 18), FIGURE(SLVT share, run 19) and FIGURE(idle ratio at 833 ps, run 19)
+       placement (run 18), 14.4% SLVT and an idle ratio of 10.37% at 833 ps on the final layout (run 20)
    * - G5
      - N = 4 was offered as a way to gain loop margin. A 9-cycle frame uses all 36 product slots, and the
        cross-frame margins of the plan (section Frames) fall from 10, 10, 13 and 6 cycles at N = 3 to 4, 5, 7
@@ -384,9 +384,9 @@ each before they were locked. Row X1 is a finding on release 1.3 and its records
      - low
      - The plan states the margins at N = 3, and a register stage added on a result path costs one cycle of
        every margin that the path feeds, so the added stages stay within the smallest of them. The grade adds
-       none so far (run 18).
+       none (runs 18 to 20).
      - the bench's ``workload`` run at C = 6 (12 cycles a row) and the ``c1`` and ``c128`` runs on the grade's
-       RTL and netlist in sign-off (run 19), FIGURE(cycles per row at C = 6, run 19)
+       RTL and netlist in sign-off (runs 19 and 20), 12.000 cycles a row at C = 6
    * - X1
      - The frame counter that never rests, a survivor of the second mutant draw, changes no port but the
        latency, which the interface specification does not bound. Over the 4,000 idle cycles of the ``idle``
@@ -396,4 +396,4 @@ each before they were locked. Row X1 is a finding on release 1.3 and its records
      - The idle check is run once on the grade with the mutant applied, and its figure is recorded beside the
        design's. The mutant stays a listed survivor.
      - ``make check-idle-ratio`` on a build of the grade with tests/cases/mutants/frame_counter_rest.patch,
-       FIGURE(idle ratio with the frame counter mutant, 833 ps) against FIGURE(idle ratio at 833 ps, run 19)
+       ``make fast-rest-idle``: 11.71% against the design's 10.37% (run 20)

@@ -1019,17 +1019,27 @@ With the grid of release 1.3 the block would read about 19.4 mV and 17.2 mV at 8
 15% less resistance from the feed points to the cells (14.6 / 17.2 = 0.85 on VSS, 16.7 / 19.4 = 0.86 on VDD).
 
 The locked limits hold each rail to 2.38%, the VDD bound, since sign-off takes one limit for both rails. The
-smaller VSS bound is judged on the VSS figure of the project's grid analysis (``make check-ir-pitch``). That
-target reports the drop without failing on it and is not part of ``make fast-checks``, so the comparison with
-14.6 mV is written in the run record.
+smaller VSS bound is judged on the VSS figure of the project's grid analysis (``make check-ir-pitch``), which
+fails above 14.6 mV on VSS or 16.7 mV on VDD in the grade's checks. It reads 0.2 to 0.3 mV above sign-off on both
+grids.
 
 Every M8 and M9 strap of release 1.3 stays, and so do the 18 feed points of each rail (section Power feed), since
 the M9 straps are the block's power pins and the points are the chip's contacts. The resistance is therefore
-taken out below M9: by M8 straps between the existing ones, and by a denser M5 to M7 grid where the drop map of
-the routed layout shows the need. An added M9 strap would be a new power pin shape in the abstract, which the
-drop-in does not allow. The first placement (run 18) uses the grid of release 1.3 unchanged. The routed grade
-reads FIGURE(static drop of VDD at 833 ps, sign-off, run 19) on VDD and FIGURE(static drop of VSS at 833 ps,
-grid analysis, run 19) on VSS.
+taken out below M9. An added M9 strap would be a new power pin shape in the abstract, which the drop-in does not
+allow. With release 1.3's grid the routed grade read 19.4 mV on VDD and 17.3 mV on VSS at sign-off (run 19), with
+the worst node of both rails at the upper alpha SRAM. Setting one layer's resistance to zero at a time in the
+grid analysis showed where the drop lies: of 17.0 mV on VSS, M9 held 9.9 mV, M7 9.3 mV, M6 6.1 mV, M8 5.0 mV and
+M4 and M5 2.9 mV each. The grade's grid (flow/pdn.tcl with ``PDN_REINFORCED``) therefore adds:
+
+- a 0.8 um M8 strap of each rail in every 6.4 um gap between the M8 pairs, which halves the M7 runs down to M6
+  and takes no routing track;
+- one M7 pair over the middle of the alpha pair, where the drop analysis draws the macros' current;
+- M5 stripes at half the pitch (1.35 um) over the two alpha SRAMs.
+
+The alpha column and the region over the alpha SRAMs carry little signal wire on M7 and M5 (206 um and 277 um in
+run 19), so the routing gives up almost nothing. The M8 straps alone would have left VDD at about 16.0 mV. With
+the whole change the grade reads 13.2 mV on VDD and 9.31 mV on VSS at sign-off, and 13.36 mV and 9.49 mV in the
+grid analysis (run 20).
 
 Area bound
 ~~~~~~~~~~
@@ -1110,36 +1120,37 @@ critical cones, 17.4% of the cells in all:
 
    * - Figure
      - First placement (run 18)
-     - Final layout (run 19)
+     - Final layout (run 20)
    * - Placed cells
      - 62,620
-     - FIGURE(placed cells, run 19)
+     - 67,784
    * - SLVT share
      - 17.4%
-     - FIGURE(SLVT share, run 19)
+     - 14.4%
    * - Placed cell area and utilization
      - 9,574.5 um2, 58.1%
-     - FIGURE(final utilization, run 19)
+     - 9,964 um2, 59.8%
    * - Setup at SS, worst ``clk`` path
      - +42.6 ps, no failing end
-     - FIGURE(setup slack at SS, run 19)
+     - +22.9 ps
    * - Freeze path, setup at SS
      - +145.9 ps
-     - FIGURE(freeze setup slack at SS, run 19)
+     - +207.2 ps
    * - Raw TREADY path, setup at SS
      - +117.6 ps
-     - FIGURE(raw TREADY setup slack at SS, run 19)
+     - +63.6 ps
    * - APB crossing bound, setup at SS
      - +163.8 ps
-     - FIGURE(APB crossing slack at SS, run 19)
+     - +165.7 ps
    * - Hold at FF, both modes
      - not read
-     - FIGURE(hold slack at FF, run 19)
+     - +5.6 ps
 
-The placement figures use estimated wires and ideal clocks. The tree and the routed wires are still to come, and
-release 1.2's worst path had 31 ps of clock skew against it, so 42.6 ps at placement, 5% of the period, is not
-yet closure. The
-levers above are taken in order if the routed layout misses.
+The placement figures use estimated wires and ideal clocks. The routed figures are sign-off's for setup and
+hold, and the own checks' extraction for the stall paths and the APB bound. The routed layout met 833 ps with
+22.9 ps to spare, so the RTL, placement and skew levers were not taken, and the grade's RTL is release 1.3's.
+The worst path runs from a multiplier operand register (``u_inverter.u_expand.g_select[2].held_b[6]``) to the
+first partial-product register of that multiplier, not through the expansion's select any more.
 
 Spares and revision from the first placement
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1178,8 +1189,17 @@ are timed with them in place, so that rule is not needed.
 
 In run 18 the stage adds 719 cells: 53 clusters of 13, the 16 tie cells, the 8 legs and 6 cells of the select.
 That is 1.15% of the 62,620 placed cells and about 102 um2, 1.07% of the placed cell area. ``make check-revision``
-(with revision 0x05) and ``make check-spare-coverage`` are part of ``make fast-checks``. The final layout reads
-FIGURE(worst site distance to a spare, straight and wire, run 19).
+(with revision 0x05) and ``make check-spare-coverage`` are part of ``make fast-checks``. The final layout of
+run 20 has 689 spare cells (1.02% of cells, 1.00% of area), with every site within 17.25 um straight and
+23.33 um of wire of a spare of each kind.
+
+Two things differ from run 18's stage. The grid row that falls into the corridor between the point pair and the
+macro band put two clusters into the corridor, and the global route overflowed two of its horizontal edges by
+one track beside them (run 19). A centre that falls in the corridor above the point pair now moves sideways until
+it stands 6 um clear of the pair's halos, from where its cluster still reaches the middle of the 21 um wide
+corridor within the planning bounds. The pins come from a table written from release 1.3's final DEF
+(flow/pins_release_1_3.txt, ``make fast-pin-table``), since the flow's own pin placement follows the first
+placement of the netlist and moved 447 of the 468 signal pins.
 
 Idle power
 ~~~~~~~~~~
@@ -1196,13 +1216,13 @@ does not, which gives about 3.25 mW and 30.8 mW, and the extra leakage brings th
 idle ratio of about 11.4% against the limit of 15%. SLVT is therefore bounded by the cap and by hold at FF, and its
 share is reported with the results.
 
-The grade reads an idle ratio of FIGURE(idle ratio at 833 ps, run 19) with FIGURE(SLVT share, run 19) of its
-cells in SLVT.
+The grade reads an idle ratio of 10.37% (3.27 mW idle against 31.55 mW) with 14.4% of its cells in SLVT
+(run 20).
 
 The mutant of the frame counter that never rests (section Verification) changes no port, and its cost is idle
 power, which no check had measured. It is measured once on the grade: the idle check runs on a build of the grade
-with tests/cases/mutants/frame_counter_rest.patch applied, and its figure, FIGURE(idle ratio with the frame
-counter mutant, 833 ps), stands beside the design's.
+with tests/cases/mutants/frame_counter_rest.patch applied (``make fast-rest-idle``), and reads 11.71%, with
+3.71 mW idle against 31.70 mW under load. The mutant costs 0.44 mW of idle power and stays within the limit.
 
 Verification
 ------------
