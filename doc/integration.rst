@@ -4,8 +4,42 @@ Integration notes
 Hornsea-DQC is handed to chip integration as a flat ASAP7 hard macro with its own clock trees and power grid.
 These notes give what the chip must provide and what it gets. Port behaviour is in doc/interface.rst. Figures
 are from the layout of release 1.0 (run 08 in runs/, layout of commit a84fb09, signed off) unless the text names
-another run; releases 1.1 (run 10), 1.2 (run 13) and 1.3 (run 16) change only those that their sections below give. SRAM timing and power rest on
+another run; releases 1.1 (run 10), 1.2 (run 13) and 1.3 (run 16) change only those that their sections below give,
+and the grade of release 2.0 (run 20) is described in its own section. SRAM timing and power rest on
 the kit's typical-only SRAM models, so every figure that depends on them is an estimate.
+
+Release 2.0
+-----------
+
+Release 2.0 is the 1.2 GHz grade, ``hornsea_dqc_fast``, built from RTL as a full mask set. It takes the place of
+the 1.06 GHz block in the chip's floorplan: the die (121.23 x 242.46 um), the signal pins, the pin order and the
+M9 power pins are release 1.3's, and sign-off holds the grade's layout to release 1.3's final DEF for them. The
+abstract LEF has the same footprint and the same 468 signal pin shapes as release 1.3's, and each power pin keeps
+its 33 shapes (``make fast-lef-compare``).
+
+What the chip changes:
+
+- Clock: ``clk`` at 833 ps (1.20 GHz), 30 ps setup and 8 ps hold uncertainty. The grade's constraints are the
+  base grade's with ``CORE_PERIOD_PS=833``, and the APB crossing and reset bounds follow the period.
+- Views: the grade's GDS, LEF, netlist, SPEF, constraints and Liberty at SS and FF (``make fast-handoff``).
+  Sign-off run 20 reads setup +22.9 ps at SS and hold +5.6 ps at FF, and no end of the block is under the 5 ps
+  hold margin kept for flat timing.
+- Software: ID reads 0x44514305, revision 05. Every register and its behaviour are release 1.3's.
+- Power: 83.1 mW on the workload at TT by sign-off's power check, against 73.1 mW, with the SRAMs counted at
+  5.7 mW per 256x128 and 2.3 mW per smaller macro for the drop. The block's static drop is 13.2 mV on VDD
+  (1.89%) and 9.31 mV on VSS (1.33%) at sign-off, within its share of 16.7 mV and 14.6 mV. The chip's own share
+  grows with the block's current, by about 13%, to about 4.3 mV on VDD and 6.4 mV on VSS.
+- Idle: the idle ratio is 10.37% at 833 ps.
+
+What the chip keeps:
+
+- The feed points: each rail is still fed at the 18 points of section Power below, on the same M9 straps. The
+  grade's extra straps are on M8 and M7 and are not pins.
+- The port budgets in picoseconds: 425 ps on the row inputs, 380 ps on the partial-quotient inputs, 470 ps on
+  the quotient outputs and every TREADY, and 4 ns on APB.
+- The stream protocols, the row order and the throughput of one row every max(2C, 12) cycles, now of the faster
+  clock. Scan is eight chains at 10 ns, of 1,385 or 1,386 flops on the seven ``clk`` chains and 87 on the
+  ``pclk`` chain, the spare flops included; the tester takes the chain lists of the grade's own layout.
 
 Release 1.3
 -----------

@@ -24,13 +24,167 @@ Release notes
      - 9dd9c0e
      - metal-only stage on the layout of 1.2, built by commit 9dd9c0e
      - 16, and 17 from a clean clone with ``--release``
+   * - 2.0
+     - RELEASE_COMMIT
+     - the 1.2 GHz grade from RTL, built by commit 043b307
+     - 20, and 21 from a clean clone with ``--release``
 
 Each release is named by its commit. Release 1.0 was tagged ``v1.0`` only where it was made, and the landed
 history has no tag. Releases 1.0, 1.1 and 1.2 stay buildable from their commits and from any later one
-(``make spare-final`` rebuilds release 1.2, whose final DEF is run 15's, fd9dd5af90f6...). The RTL, flow
-scripts and constraints of release 1.0 are unchanged, ``make base`` rebuilds its layout and checks that the final
-DEF is run 08's (SHA-256 4cd6181c8fac...), and ``make eco-final`` rebuilds release 1.1's, whose final DEF is run
-10's (063dc197de53...).
+(``make spare-final`` rebuilds release 1.2, whose final DEF is run 15's, fd9dd5af90f6...). The RTL of release
+1.0 is unchanged. Its constraints and flow scripts have since gained the grade's settings (the core period as a
+value, the pin table, the spare clusters at placement and the reinforced grid), each off unless the grade's build
+sets it, and ``make base`` still rebuilds release 1.0's layout and checks that the final DEF is run 08's
+(SHA-256 4cd6181c8fac...). ``make eco-final`` rebuilds release 1.1's, whose final DEF is run 10's
+(063dc197de53...), and ``make metal-final`` release 1.3's (98bf77f99267...).
+
+Release 2.0
+-----------
+
+Release 2.0 is the 1.2 GHz grade of the block, ``hornsea_dqc_fast``: the release 1.3 function built again from
+RTL at 833 ps as a full mask set, in release 1.3's die and with its signal pins, pin order and power pins. It
+takes the place of the 1.06 GHz block on the chip, which stays at release 1.3. The design is in doc/plan.rst,
+section Release 2.0: a 1.2 GHz grade, and the runs in runs/18_grade_first_placement.rst,
+runs/19_grade_first_signoff.rst, runs/20_grade_signoff.rst and runs/21_release_2_0.rst.
+
+Change
+~~~~~~
+
+- ``clk`` at 833 ps (1.20 GHz) at SS, 0.63 V, 100 C with 5% OCV, hold at FF. ``pclk``, scan shift and every port
+  budget in picoseconds are unchanged.
+- ID reads 0x44514305 (revision 05). The function is release 1.3's otherwise, bit for bit.
+- The throughput stays at 12 cycles a row at C = 6, about 100 million rows a second.
+
+The sources are release 1.3's with eco/fast_grade.patch applied after the four released patches. It sets the
+design's clock to 0.833 ns and moves bit 0 of the revision to its tie-high cell, and changes nothing else, so the
+bench that judged release 1.3 judges the grade. No RTL change for timing was needed: the first placement met
+833 ps with 42.6 ps to spare (run 18). The constraints are the base grade's, with the core period as a value,
+and the APB crossing and reset bounds follow it.
+
+Layout
+~~~~~~
+
+- Pins from a table written from release 1.3's final DEF (flow/pins_release_1_3.txt), since the placement-driven
+  pin placement of a new netlist moves them.
+- The power grid of release 1.3 with a 0.8 um M8 strap of each rail between every M8 pair, one more M7 pair over
+  the alpha SRAMs, and M5 stripes at half the pitch over the alpha pair. No M9 strap is added, and every strap and
+  feed point of release 1.3 stays.
+- Spare clusters and the revision's tie cells and read legs from the first placement: 53 clusters of 13 cells,
+  with the clusters of the corridor above the point pair moved 6 um clear of it after they overflowed its global
+  route by one track (run 19).
+- SLVT on the critical cones from the flow's repairs, 14.4% of the cells.
+
+Sign-off holds the layout to release 1.3's final DEF with ``[frozen]`` keep ports, pins, pin order and outline,
+and the own abstract comparison finds the footprint and all 468 signal pins of the LEF equal to release 1.3's,
+with the same 33 shapes on each power pin.
+
+Targets and results
+~~~~~~~~~~~~~~~~~~~
+
+From runs 20 and 21. The stall, idle-power, drop-on-VSS, spare and equivalence figures are from the project's own
+checks on the same layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Specification
+     - Release 1.3 (runs 16 and 17)
+     - Release 2.0 (runs 20 and 21)
+   * - Sign-off
+     - SIGNOFF PASS
+     - SIGNOFF PASS, 30 checks
+     - SIGNOFF PASS, 30 checks, frozen against release 1.3's pins and outline, fault 1 of 1
+   * - Core clock, setup at SS
+     - 943 ps / 833 ps
+     - +34.0 ps
+     - +22.9 ps
+   * - Hold at FF, both modes
+     - met
+     - +5.3 ps
+     - +5.6 ps, no end under 5 ps
+   * - Scan shift, setup at SS
+     - met
+     - +5.52 ns
+     - +5.53 ns
+   * - Stall: freeze, setup at SS / hold at FF
+     - one cycle, no exception
+     - +254.3 / +10.2 ps
+     - +207.2 / +15.2 ps
+   * - Stall: raw TREADY, setup at SS / hold at FF
+     - 470 ps budget
+     - +102.2 / +16.8 ps
+     - +63.6 / +20.5 ps
+   * - Throughput at C = 6
+     - at most 12.12 cycles a row
+     - 12.000
+     - 12.000
+   * - Static drop, VDD / VSS (sign-off)
+     - 2.38% (16.7 mV) per rail for the grade
+     - 17.1 / 15.2 mV
+     - 13.2 / 9.31 mV
+   * - Static drop, VSS (own grid analysis)
+     - 2.09% (14.6 mV) for the grade
+     - 15.39 mV
+     - 9.49 mV (VDD 13.36 mV)
+   * - Idle ratio, TT
+     - at most 15%
+     - 10.59%
+     - 10.37% at 833 ps
+   * - Power, workload, TT
+     -
+     - 73.08 mW
+     - 83.14 mW, leakage 1.21 mW
+   * - SLVT share
+     - at most 35%
+     - 3.72%
+     - 14.4%
+   * - Synthesized cell area
+     - at most 8,980 um2 for the grade
+     - 8,340.6 um2 (RTL freeze)
+     - 8,510.8 um2, 54.36% starting utilization
+   * - Cells, synthesized / placed
+     -
+     - 57,855 / 65,731
+     - 59,367 / 67,784
+   * - Final utilization
+     - under 60%
+     - 59.25%
+     - 59.82%
+   * - Spares
+     - under 2% of cells and area, every site within 20 um straight and 25 um of wire
+     - 1.16% / 1.08%, 16.6 and 23.3 um
+     - 1.02% / 1.00%, 17.3 and 23.3 um
+   * - Revision
+     - each bit from its own tie cell
+     - 0x04, 8 of 8
+     - 0x05, 8 of 8
+   * - Mutants, sign-off draw
+     - 26 of 30, 14 of 20 in control
+     - 27 of 30, 19 of 20
+     - 27 of 30, 19 of 20
+   * - Final netlist against the RTL
+     - proved
+     - proved
+     - proved at every output and macro pin
+
+The idle check ran once more on a build of the grade with the mutant of the frame counter that never rests
+(tests/cases/mutants/frame_counter_rest.patch, ``make fast-rest-idle``): 11.71% against the design's 10.37%.
+Its cells draw 3.71 mW idle against 3.27 mW, with the load the same within 1%. The mutant stays free at the
+ports and within the idle limit, and the figure is now on record.
+
+Known limits
+~~~~~~~~~~~~
+
+Those of release 1.3 stand, except the unmeasured idle power of the frame-counter mutant. Also:
+
+- The grade's pins come from a table written from release 1.3's final DEF. If release 1.3's pins ever changed,
+  the table would have to be written again (``make fast-pin-table``), and sign-off's frozen check would fail
+  until it was.
+- The own drop check reads 0.2 to 0.3 mV above sign-off on both grids. The VSS bound of 14.6 mV rests on it.
+- SRAM timing and power rest on the kit's typical-only SRAM models, so every figure that depends on them is an
+  estimate, as in every release.
+- Flat timing in a chip has not been run for the grade either.
 
 Release 1.3
 -----------
