@@ -25,7 +25,7 @@ Release notes
      - metal-only stage on the layout of 1.2, built by commit 9dd9c0e
      - 16, and 17 from a clean clone with ``--release``
    * - 2.0
-     - RELEASE_COMMIT
+     - 5f25613
      - the 1.2 GHz grade from RTL, built by commit 043b307
      - 20, and 21 from a clean clone with ``--release``
 
