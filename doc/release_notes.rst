@@ -159,14 +159,18 @@ checks on the same layout.
      - each bit from its own tie cell
      - 0x04, 8 of 8
      - 0x05, 8 of 8
-   * - Mutants, sign-off draw
+   * - Mutants, sign-off draw / second draw
      - 26 of 30, 14 of 20 in control
-     - 27 of 30, 19 of 20
-     - 27 of 30, 19 of 20
+     - 27 of 30, 19 of 20 / 26 of 30, 20 of 20
+     - 27 of 30, 19 of 20 / 26 of 30, 20 of 20, the same four survivors as release 1.3's second draw
    * - Final netlist against the RTL
      - proved
      - proved
      - proved at every output and macro pin
+   * - Views read back against the routed block
+     - every port within the comparison's bounds
+     - passed
+     - passed, ``make fast-handoff-check`` (runs/20/handoff_check.txt)
 
 The idle check ran once more on a build of the grade with the mutant of the frame counter that never rests
 (tests/cases/mutants/frame_counter_rest.patch, ``make fast-rest-idle``): 11.71% against the design's 10.37%.

@@ -42,7 +42,7 @@ rest on the kit's typical-only SRAM models, so figures that depend on them are e
 | Scan | eight chains | each returns its pattern | 7 chains of 1,385 or 1,386 and one of 87 flops, each returns its pattern |
 | DRC, LVS, routing | clean | 0 router markers, DRC and LVS pass | 0 router markers, DRC and LVS pass |
 | Coverage | 90% lines and branches | 98.3% lines, 97.8% branches | 98.3% lines, 97.8% branches |
-| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | 27 of 30, 19 of 20 |
+| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20; second draw 26 of 30, 20 of 20 | 27 of 30, 19 of 20; second draw 26 of 30, 20 of 20 |
 | Faults | each caught | 4 of 4 | 1 of 1 (revision bit 0) |
 | Final netlist against the RTL | proved | proved at every output and macro pin | proved at every output and macro pin |
 
@@ -89,7 +89,6 @@ Releases 1.3 and 2.0 are signed off and the pending list is empty. Still open:
   own buffer; the grade's spares are clocked by its own tree.
 - Spare reach is reported, not held, on the release 1.3 layout, whose fix used spares near the register file.
 - The grade's VSS bound of 14.6 mV is held by the own grid analysis, which reads 0.2 to 0.3 mV above sign-off.
-- The grade's second mutant draw was not run.
 
 doc/release_notes.rst, sections Release 2.0, Release 1.3 and Release 1.2, Known limits, gives each of these in
 full.
