@@ -22,7 +22,7 @@ CHECK_ENV = FLOW_HOME=$(FLOW_HOME) FLOORPLAN_DEF=$(LAYOUT_DIR)/2_floorplan.def P
 FLOORPLAN_INPUTS = $(SYNTH_NETLIST) $(FUNC_SDC) flow/setup.tcl flow/floorplan.cfg flow/floorplan.tcl flow/pins.tcl \
   flow/pins_table.tcl flow/scan.tcl flow/pdn.tcl $(PIN_TABLE) $(PNR_HOOK)
 PLACE_INPUTS = $(LAYOUT_DIR)/2_floorplan.odb $(FUNC_SDC) flow/setup.tcl flow/floorplan.cfg flow/pins.tcl flow/scan.tcl \
-  flow/place.tcl flow/spare_place.tcl flow/spare_grid.py $(PNR_HOOK)
+  flow/place.tcl flow/spare_place.tcl flow/spare_cells.tcl flow/spare_grid.py $(PNR_HOOK)
 
 .PHONY: floorplan place place-paths layout-picture check-floorplan test-check-floorplan layout-inputs
 

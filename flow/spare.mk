@@ -52,7 +52,7 @@ spare-synth: $(SPARE_DESIGN)
 # SPARE STAGE
 # One stage on the routed layout of release 1.1. The resynthesized netlist is dumped only to check the result.
 SPARE_INPUTS = $(ECO_LAYOUT)/7_patch.odb $(ECO_LAYOUT)/final.def $(ECO_LAYOUT)/scan_chains.txt $(SPARE_SYNTH_NETLIST) \
-  flow/spare.tcl flow/spare_grid.py flow/shift_scenes.tcl flow/patch_dump.tcl flow/patch_cones.py \
+  flow/spare.tcl flow/spare_cells.tcl flow/spare_grid.py flow/shift_scenes.tcl flow/patch_dump.tcl flow/patch_cones.py \
   flow/patch_settings.json $(EXTRACTION_RULES) $(BACKEND_SETUP)
 
 # The final stages of release 1.1 come first, since sign-off holds this layout to their DEF.
