@@ -188,10 +188,13 @@ ci:
 	  if "$$@" > $(CI_DIR)/$$name.log 2>&1; then passed=$$((passed + 1)); echo "PASS $$name"; \
 	  else failed=$$((failed + 1)); echo "FAIL $$name"; tail -n 30 $(CI_DIR)/$$name.log; fi; \
 	}; \
+	bench_passed() { \
+	  python3 -c 'import json, sys; sys.exit(json.load(open(sys.argv[1]))["checks"]["bench"]["status"] != "pass")' \
+	    $$1/report.json 2> /dev/null; \
+	}; \
 	step metal_src $(MAKE) --no-print-directory metal-src; \
 	step function signoff run $(METAL_CONFIG) --only lock,design,bench -j $(THREADS) --out $(SIGNOFF_FUNCTION); \
-	if python3 -c 'import json, sys; sys.exit(json.load(open(sys.argv[1]))["checks"]["bench"]["status"] != "pass")' \
-	    $(SIGNOFF_FUNCTION)/report.json 2> /dev/null; then \
+	if bench_passed $(SIGNOFF_FUNCTION); then \
 	  step mutants signoff run $(METAL_CONFIG) --only mutants,coverage -j $(THREADS) --out $(BUILD)/signoff/ci_mutants; \
 	else echo "== mutants: not run, since the bench does not pass yet"; fi; \
 	step metal_synth $(MAKE) --no-print-directory metal-synth; \
@@ -202,8 +205,7 @@ ci:
 	step floorplan_check $(MAKE) --no-print-directory check-floorplan; \
 	step fast_src $(MAKE) --no-print-directory fast-src; \
 	step fast_function signoff run $(FAST_CONFIG) --only lock,design,bench -j $(THREADS) --out $(FAST_FUNCTION); \
-	if python3 -c 'import json, sys; sys.exit(json.load(open(sys.argv[1]))["checks"]["bench"]["status"] != "pass")' \
-	    $(FAST_FUNCTION)/report.json 2> /dev/null; then \
+	if bench_passed $(FAST_FUNCTION); then \
 	  step fast_mutants signoff run $(FAST_CONFIG) --only mutants,coverage -j $(THREADS) --out $(BUILD)/signoff/ci_fast_mutants; \
 	else echo "== fast_mutants: not run, since the grade's bench does not pass yet"; fi; \
 	step fast_place $(MAKE) --no-print-directory fast-place; \
