@@ -21,7 +21,7 @@ FAST_MAKE = $(MAKE) --no-print-directory BUILD=$(FAST_DIR) DESIGN=$(FAST_DESIGN)
   LAYOUT_CHECKS="check-revision check-spare-coverage check-ir-pitch" \
   LAYOUT_CHECK_TESTS="tests/revision_check_bad.sh tests/spare_coverage_bad.sh"
 
-.PHONY: fast-picture fast-src fast-pin-table fast-synth fast-place fast-place-paths fast-rest-idle fast-lef-compare fast-final fast-checks fast-test-checks fast-handoff fast-handoff-check \
+.PHONY: fast-check-floorplan fast-picture fast-src fast-pin-table fast-synth fast-place fast-place-paths fast-rest-idle fast-lef-compare fast-final fast-checks fast-test-checks fast-handoff fast-handoff-check \
   fast-early
 
 ifeq ($(BUILD),build)
@@ -46,6 +46,9 @@ fast-place: $(FAST_DESIGN)
 
 fast-place-paths: fast-place
 	@$(FAST_MAKE) place-paths
+
+fast-check-floorplan: fast-place
+	@$(FAST_MAKE) check-floorplan
 
 fast-early: fast-place
 	signoff run $(FAST_CONFIG) --early $(FAST_LAYOUT)/3_place.def -j $(THREADS) --out build/signoff/fast_early

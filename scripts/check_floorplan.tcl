@@ -354,13 +354,22 @@ while {[llength $pending] > 0} {
   }
   set widest [expr {max($widest, $loads)}]
 }
+# A spare clock gate clocks nothing and has its test enable tied with its other inputs, until a fix takes it.
 set gates 0
+set spare_gates 0
 foreach inst [$block getInsts] {
   if {[string match "ICG*" [[$inst getMaster] getName]]} {
-    incr gates
+    set clocked [$inst findITerm GCLK]
+    set net [$clocked getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] < 2} {
+      incr spare_gates
+    } else {
+      incr gates
+    }
   }
 }
-result [expr {$enable_pins == $flops + $gates}] "scan_en reaches $enable_pins of [expr {$flops + $gates}] SE pins"
+result [expr {$enable_pins == $flops + $gates}] \
+  "scan_en reaches $enable_pins of [expr {$flops + $gates}] SE pins, $spare_gates spare clock gates left out"
 result [expr {$widest <= $scan_enable_fanout}] "scan_en tree fanout at most $widest"
 
 # ROUTING LAYERS
