@@ -278,7 +278,8 @@ until the next START. A read while BUSY returns the count of one cycle between t
 response, never bits of two counts.
 
 ID gives the layout's revision in bits 7:0 and reads 0x44514304 in release 1.3. Revision 01 is release 1.0, which
-has no STALL_CYCLES, revision 02 is release 1.1, revision 03 is release 1.2, and revision 04 is release 1.3. On
+has no STALL_CYCLES, revision 02 is release 1.1, revision 03 is release 1.2, revision 04 is release 1.3, and
+revision 05 is release 2.0, the 1.2 GHz grade, whose registers are release 1.3's. On
 revision 01 an access to 0x040 is refused. Before revision 04, ERROR bit 6 reads 0 and ignores writes. Bits 31:8
 are fixed (0x445143). From revision 03 the revision byte is set by wiring: each bit is read from one of two tie
 cells, so a metal-only revision of the layout changes it, and a later revision may differ from release 1.2 in the
