@@ -202,6 +202,15 @@ Runs
      - 0
      - 0
      - 9,964
+   * - 21 (21_release_2_0.rst)
+     - 5f25613
+     - releases 1.3 and 2.0: make signoff from a clean clone, both SIGNOFF PASS, and signoff run --release on the grade
+     - +22.9 ps
+     - 0
+     - +5.6 ps
+     - 0
+     - 0
+     - 9,964
 
 WNS is setup at SS and hold at FF, from sign-off's own extraction where the run reached it. Cell area is
 sign-off's, without fill, decap and taps.
