@@ -56,9 +56,11 @@ fast-early: fast-place
 fast-final: $(FAST_DESIGN)
 	@$(FAST_MAKE) final
 
-# The own checks, and the abstract against release 1.3's: footprint and signal pins equal, power pins kept.
+# The own checks, the floorplan check, and the abstract against release 1.3's: footprint and signal pins equal,
+# power pins kept.
 fast-checks: fast-final metal-final
-	@status=0; $(FAST_MAKE) checks || status=1; $(MAKE) --no-print-directory fast-lef-compare || status=1; \
+	@status=0; $(FAST_MAKE) checks || status=1; $(FAST_MAKE) check-floorplan || status=1; \
+	$(MAKE) --no-print-directory fast-lef-compare || status=1; \
 	[ $$status -eq 0 ]
 
 fast-lef-compare:
