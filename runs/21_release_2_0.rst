@@ -45,6 +45,11 @@ run beside it on the machine (21/ci.txt). An earlier CI run, of 470b6b2, failed 
 counted the grade's 53 spare clock gates, whose test enables are tied, among the gates that scan_en must reach.
 The check now leaves out a clock gate that clocks nothing.
 
+``signoff run --release`` on the grade then gave SIGNOFF PASS, 31 checks passed, record 20 of 20, in 31 minutes.
+A first release run had stopped after its bench check, whose build found no space left on the disk (build caches
+of earlier sessions had filled it). Those caches were removed and the release run was started again; only the
+second run counts.
+
 The commits after 5f25613 change documents, records, the floorplan check, CI's make rule and the spare scripts,
 whose shared part moved into flow/spare_cells.tcl. Rebuilt with that, releases 1.2, 1.3 and 2.0 gave the same
 final DEFs as before.

@@ -204,7 +204,7 @@ Runs
      - 9,964
    * - 21 (21_release_2_0.rst)
      - 5f25613
-     - releases 1.3 and 2.0: make signoff from a clean clone, both SIGNOFF PASS, and signoff run --release on the grade
+     - releases 1.3 and 2.0: make signoff from a clean clone, both SIGNOFF PASS, and signoff run --release on the grade, SIGNOFF PASS
      - +22.9 ps
      - 0
      - +5.6 ps
