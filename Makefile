@@ -47,6 +47,7 @@ include flow/patch.mk
 include flow/spare.mk
 include flow/metal.mk
 include flow/fast.mk
+include flow/lp.mk
 
 # The placed database is the last one of the flow that CI builds. The floorplan check reads these three from
 # the environment.

@@ -19,7 +19,7 @@ METAL_MAKE = $(MAKE) --no-print-directory BUILD=$(METAL_DIR) DESIGN=$(METAL_DESI
   SPARE_COVERAGE_ARGS="--used $(METAL_LAYOUT)/metal.json --report-bounds" \
   LAYOUT_CHECKS="check-revision check-spare-coverage check-frozen-except" LAYOUT_CHECK_TESTS="$(STAGE_CHECK_TESTS) $(METAL_CHECK_TESTS)"
 
-.PHONY: metal-src metal-synth metal-stage metal-final metal-picture metal-checks metal-test-checks metal-leakage \
+.PHONY: metal-src metal-synth metal-stage metal-final metal-picture metal-checks metal-test-checks metal-idle metal-leakage \
   metal-handoff metal-handoff-check
 
 ifeq ($(BUILD),build)
@@ -73,6 +73,10 @@ metal-checks: metal-final
 # The own checks' bad-input tests on this layout.
 metal-test-checks: metal-final
 	@$(METAL_MAKE) test-checks
+
+# The idle check alone, whose activity files the power breakdown of release 1.4 starts from.
+metal-idle: metal-final
+	@$(METAL_MAKE) check-idle-ratio
 
 metal-leakage: metal-final
 	@$(METAL_MAKE) check-leakage
