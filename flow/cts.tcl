@@ -111,7 +111,7 @@ set clock_gates [lmap inst [$block getInsts] {
 set moved 0
 foreach gate $clock_gates {
   set sinks [loads [output_net $gate]]
-  if {![llength $sinks]} {
+  if {![llength $sinks] || [llength [lmap iterm $sinks { if {[[[$iterm getInst] getMaster] isBlock]} { set iterm } else { continue } }]]} {
     continue
   }
   set x 0
@@ -137,20 +137,36 @@ check_placement
 
 # SRAM CLOCK PINS OFF
 # The tree builder gives macros a tree of their own, clocked well before the registers around them. Their clock
-# pins are taken off before the tree and joined to the register tree after it.
+# pins are taken off before the tree and joined to the register tree after it. A macro behind its own clock gate
+# keeps the gate's output, and the gate's clock pin is taken off in its place. The gate moves beside the macro's
+# clock pin.
 set macro_clocks {}
+set macro_gates {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
   }
   foreach iterm [$inst getITerms] {
-    if {[[$iterm getMTerm] getSigType] eq "CLOCK" && [$iterm getNet] ne "NULL"} {
+    if {[[$iterm getMTerm] getSigType] ne "CLOCK" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver ne "NULL" && [dict exists $gate_masters [[[$driver getInst] getMaster] getName]]} {
+      set gate [$driver getInst]
+      set gate_clock [$gate findITerm CLK]
+      lappend macro_gates [list $iterm $gate_clock [$gate_clock getNet]]
+      $gate_clock disconnect
+      lassign [$iterm getAvgXY] found pin_x pin_y
+      set master [$gate getMaster]
+      $gate setLocation [expr {$pin_x - [$master getWidth] / 2}] [expr {$pin_y - [$master getHeight] / 2}]
+      $gate setPlacementStatus PLACED
+    } else {
       lappend macro_clocks [list $iterm [$iterm getNet]]
       $iterm disconnect
     }
   }
 }
-puts "macro clock pins taken off the tree: [llength $macro_clocks]"
+puts "macro clock pins taken off the tree: [llength $macro_clocks], macro clock gates: [llength $macro_gates]"
 
 # TREE
 # The skew bound keeps the registers at the ports within 30 ps of their mean arrival, as sign-off asks.
@@ -249,6 +265,56 @@ foreach entry $macro_clocks {
   puts [format "%s fed from %s: %.1f ps, registers %.1f ps" $name [$best getName] $best_arrival $target]
 }
 
+# SRAM CLOCK GATES ON THE REGISTER TREE
+# A gated macro is fed as above, with its gate ahead of the buffer. Its tap must lie earlier by the gate's
+# delay, so the candidates are the nearest tree nets that the clock reaches between gate_lead_min and
+# gate_lead_max before the registers' mean arrival.
+set gate_lead_min 15
+set gate_lead_max 120
+foreach entry $macro_gates {
+  lassign $entry iterm gate_clock root
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  set name [[$iterm getInst] getName]
+  set target [mean [register_arrivals $root]]
+  set buffer [insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -load_pins [sta_pin $iterm] \
+    -location [list [expr {double($pin_x) / $dbu}] [expr {double($pin_y) / $dbu}]] \
+    -buffer_name clkbuf_macro -net_name clknet_macro]
+  dict set macro_buffers [get_full_name $buffer] $name
+
+  set distances {}
+  foreach net [buffer_tree_nets $root] {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [dict exists $macro_buffers [[$driver getInst] getName]]} {
+      continue
+    }
+    set lead [expr {$target - [get_property [sta_pin $driver] arrival_max_rise]}]
+    if {$lead < $gate_lead_min || $lead > $gate_lead_max} {
+      continue
+    }
+    lassign [center [$driver getInst]] driver_x driver_y
+    lappend distances [list $net [expr {abs($driver_x - $pin_x) + abs($driver_y - $pin_y)}]]
+  }
+  set candidates [lmap entry [lrange [lsort -integer -index 1 $distances] 0 [expr {$macro_candidates - 1}]] {
+    lindex $entry 0
+  }]
+
+  set best NULL
+  set best_error inf
+  foreach net $candidates {
+    $gate_clock connect $net
+    estimate_parasitics -placement
+    set arrival [get_property [sta_pin $iterm] arrival_max_rise]
+    if {abs($arrival - $target) < $best_error} {
+      set best $net
+      set best_error [expr {abs($arrival - $target)}]
+      set best_arrival $arrival
+    }
+    $gate_clock disconnect
+  }
+  $gate_clock connect $best
+  puts [format "%s gate fed from %s: %.1f ps, registers %.1f ps" $name [$best getName] $best_arrival $target]
+}
+
 # MODES
 # The constraints are read again now that the tree stands, since the port budgets count from its mean arrival.
 # The scan shift mode joins the functional one, so that hold is repaired in both.
@@ -269,6 +335,21 @@ sram_hold_offset set
 repair_timing -hold -hold_margin 5
 sram_hold_offset unset
 set_dont_use $delay_cells
+
+# POWER RECOVERY
+# Cells on paths with slack to spare are sized down or take their RVT twin, keeping a setup margin for the
+# routed wires. Hold is repaired again after it, since a flop's twin needs more hold time.
+if {$power_recovery} {
+  set recovery_margin 15
+  report_power
+  repair_timing -recover_power 100 -setup_margin $recovery_margin
+  unset_dont_use $delay_cells
+  sram_hold_offset set
+  repair_timing -hold -hold_margin 5
+  sram_hold_offset unset
+  set_dont_use $delay_cells
+  report_power
+}
 detailed_placement
 check_placement
 
