@@ -48,11 +48,16 @@ checks:
 
 # COMMON INPUTS
 # Cell models come from the kit's Liberty functions. The clock-gate models of tb/cells take precedence.
-CELL_LIBERTY = $(foreach group,SEQ INVBUF SIMPLE AO OA,$(foreach vt,LVT SLVT,\
+CELL_LIBERTY = $(foreach group,SEQ INVBUF SIMPLE AO OA,$(foreach vt,LVT SLVT RVT,\
   $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2*.lib*)))
-CELL_LEF = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+CELL_LEF = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef
 
-$(CELL_MODELS): scripts/cell_models.tcl $(wildcard tb/cells/*.sv)
+# The models are written again when the script, the hand-written models or the lists of views change.
+$(CHECKS_DIR)/cells/models.inputs: FORCE
+	$(call stamp,scripts/cell_models.tcl $(wildcard tb/cells/*.sv),$(CELL_LIBERTY) $(CELL_LEF))
+
+$(CELL_MODELS): $(CHECKS_DIR)/cells/models.inputs
 	@mkdir -p $(@D)
 	tclsh scripts/cell_models.tcl $@ \
 	  $(foreach module,$(shell sed -n 's/^module \([A-Za-z0-9_]*\).*/\1/p' tb/cells/*.sv),-skip $(module)) \
@@ -137,11 +142,11 @@ check-stall-paths: $(FINAL_DEF) $(CHECK_SPEF) $(FUNC_SDC) $(SHIFT_SDC)
 	    rm -f $(CHECKS_DIR)/stall_paths/stall_paths_$${mode}_$$corner.table; \
 	    $(CHECKS_ENV) CHECK_DIR=$(CHECKS_DIR)/stall_paths CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECK_SDC=$$sdc \
 	      $(OPENROAD) -no_init -exit scripts/stall_paths.tcl > $$log 2>&1; \
-	    status=$$?; grep -E '^(worst|fault|CHECK)' $$log; \
+	    status=$$?; grep -E '^(sram gates|worst|fault|CHECK)' $$log; \
 	    if [ $$status -ne 0 ] || ! grep -q '^CHECK PASS' $$log; then failed=1; echo "see $$log"; fi; \
 	  done; \
 	done; \
-	printf '%-7s %-6s %-6s %-6s %-15s %6s %8s %8s\n' group check mode corner kind count worst_ps untimed; \
+	printf '%-7s %-6s %-6s %-6s %-16s %6s %8s %8s\n' group check mode corner kind count worst_ps untimed; \
 	cat $(foreach mode,func shift,$(foreach corner,$(STALL_CORNERS),$(CHECKS_DIR)/stall_paths/stall_paths_$(mode)_$(corner).table)) \
 	  2> /dev/null; \
 	[ $$failed -eq 0 ]
@@ -173,9 +178,15 @@ check-stall-runs: $(SYNTH_NETLIST) $(FINAL_NETLIST) $(CELL_MODELS)
 	[ $$failed -eq 0 ]
 
 # IDLE POWER
+# A release can bound standard-cell power in mW under load (IDLE_LOAD_LIMIT_MW) and idle (IDLE_LIMIT_MW). An
+# empty bound is left off the command, so that the command line of a release without bounds stays as it was.
+IDLE_LOAD_LIMIT_MW ?=
+IDLE_LIMIT_MW ?=
+IDLE_BOUNDS = $(if $(IDLE_LOAD_LIMIT_MW),IDLE_LOAD_LIMIT_MW="$(IDLE_LOAD_LIMIT_MW)" )$(if $(IDLE_LIMIT_MW),IDLE_LIMIT_MW="$(IDLE_LIMIT_MW)" )
+
 check-idle-ratio: $(FINAL_NETLIST) $(FINAL_DEF) $(CHECK_SPEF) $(FUNC_SDC) $(CELL_MODELS)
 	$(CHECKS_ENV) CHECK_DIR=$(CHECKS_DIR) CHECK_SDC=$(FUNC_SDC) BENCH_FILES="$(BENCH_FILES)" BENCH_TOP=$(BENCH_TOP) \
-	  PERIOD_NS=$(PERIOD_NS) scripts/idle_ratio.sh $(FINAL_NETLIST)
+	  PERIOD_NS=$(PERIOD_NS) $(IDLE_BOUNDS)scripts/idle_ratio.sh $(FINAL_NETLIST)
 
 # LEAKAGE AND FEED PITCH
 # Both take the workload activity that check-idle-ratio records, and neither is part of the checks. The SRAM

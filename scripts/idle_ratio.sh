@@ -20,6 +20,17 @@ fail() {
 [ -n "${BENCH_TOP:-}" ] || fail "BENCH_TOP is not set"
 models=$(ls tb/sram/*.sv tb/cells/*.sv 2>/dev/null)
 
+# BOUNDS
+# A release may also bound standard-cell power in mW under load and idle. An empty bound is not held.
+load_limit_mw=${IDLE_LOAD_LIMIT_MW:-}
+idle_limit_mw=${IDLE_LIMIT_MW:-}
+for bound in "IDLE_LOAD_LIMIT_MW=$load_limit_mw" "IDLE_LIMIT_MW=$idle_limit_mw"; do
+  case ${bound#*=} in
+    "" ) ;;
+    .* | *. | *.*.* | *[!0-9.]* ) fail "${bound%%=*} is not a number of mW: ${bound#*=}" ;;
+  esac
+done
+
 figure() {
   value=$(sed -n "s/^FIGURE $1 //p" "$2" | tail -n 1)
   [ -n "$value" ] && echo "$value"
@@ -117,11 +128,33 @@ ratio=$(awk -v idle="$idle_mw" -v load="$load_mw" 'BEGIN { if (load > 0) printf 
   cat "$check_dir/power_idle.txt" "$check_dir/power_workload.txt"
   echo "idle_ratio_pct $ratio"
   echo "idle_ratio_limit_pct $limit_pct"
+  [ -z "$load_limit_mw" ] || echo "workload_cell_power_limit_mw $load_limit_mw"
+  [ -z "$idle_limit_mw" ] || echo "idle_cell_power_limit_mw $idle_limit_mw"
 } > "$check_dir/idle_ratio.txt"
 echo "FIGURE idle_cell_power_mw $idle_mw"
 echo "FIGURE workload_cell_power_mw $load_mw"
 echo "FIGURE idle_ratio_pct $ratio"
-if awk -v ratio="$ratio" -v limit=$limit_pct 'BEGIN { exit !(ratio > limit) }'; then
-  fail "idle power is $ratio% of full load, over the specification's $limit_pct%"
+
+over() {
+  awk -v value="$1" -v limit="$2" 'BEGIN { exit !(value > limit) }'
+}
+
+faults=""
+held=""
+if over "$ratio" $limit_pct; then
+  faults="idle power is $ratio% of full load, over the specification's $limit_pct%"
 fi
-echo "CHECK PASS idle_ratio: standard-cell idle power is $ratio% of full load at $corner (limit $limit_pct%)"
+if [ -n "$load_limit_mw" ]; then
+  if over "$load_mw" "$load_limit_mw"; then
+    faults="${faults:+$faults, and }standard-cell power under load is $load_mw mW, over its bound of $load_limit_mw mW"
+  fi
+  held="$held, $load_mw mW under load (bound $load_limit_mw mW)"
+fi
+if [ -n "$idle_limit_mw" ]; then
+  if over "$idle_mw" "$idle_limit_mw"; then
+    faults="${faults:+$faults, and }standard-cell idle power is $idle_mw mW, over its bound of $idle_limit_mw mW"
+  fi
+  held="$held, $idle_mw mW idle (bound $idle_limit_mw mW)"
+fi
+[ -z "$faults" ] || fail "$faults"
+echo "CHECK PASS idle_ratio: standard-cell idle power is $ratio% of full load at $corner (limit $limit_pct%)$held"

@@ -41,10 +41,92 @@ proc path_starts {group} {
   return [get_ports -quiet $tready_port]
 }
 
+# FANOUT
+proc output_pins {inst} {
+  set outputs {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend outputs $iterm
+    }
+  }
+  return $outputs
+}
+
+# The input pins that output pins reach through buffers and inverters.
+proc reached_inputs {outputs} {
+  set nets {}
+  foreach iterm $outputs {
+    if {[$iterm getNet] ne "NULL"} {
+      lappend nets [$iterm getNet]
+    }
+  }
+  set seen [dict create]
+  set inputs {}
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if {[dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set cell [sta::find_liberty_cell [[$inst getMaster] getName]]
+      if {[$cell is_buffer] || [$cell is_inverter]} {
+        foreach output [output_pins $inst] {
+          if {[$output getNet] ne "NULL"} {
+            lappend nets [$output getNet]
+          }
+        }
+      } else {
+        lappend inputs $iterm
+      }
+    }
+  }
+  return $inputs
+}
+
+# SRAM CLOCK GATES
+# A clock gate is an SRAM gate when its output reaches the clock pin of a macro, directly or through the
+# buffers and inverters of the tree. The enable of each one is kept with the macros that it gates.
+proc sram_gate_enables {} {
+  set enables [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set macros {}
+    foreach iterm [reached_inputs [output_pins $inst]] {
+      set sink [$iterm getInst]
+      if {[string match fakeram* [[$sink getMaster] getName]] && [[$iterm getMTerm] getName] eq "clk"} {
+        lappend macros [$sink getName]
+      }
+    }
+    if {[llength $macros]} {
+      dict set enables [get_full_name [sta::find_pin [$inst getName]/ENA]] $macros
+    }
+  }
+  return $enables
+}
+set sram_gates [sram_gate_enables]
+if {[dict size $sram_gates]} {
+  puts "sram gates: [dict size $sram_gates] clock gates in front of [llength [concat {*}[dict values $sram_gates]]] macros"
+  dict for {enable macros} $sram_gates {
+    puts "sram gate enable $enable for [join $macros {, }]"
+  }
+} else {
+  puts "sram gates: none in this layout, so the sram_gate_enable kind is absent"
+}
+
 # ENDPOINT KINDS
 # Register pins are the data input (D) and the scan input (SI), which the next flop of a chain takes from
-# a stall register. SRAM enables are the chip and write enables.
-set endpoint_kinds {register_d register_si register_other gate_enable gate_test sram_enable sram_other port}
+# a stall register. SRAM enables are the chip and write enables. The enables of the SRAM gates are kept
+# apart from those of the other clock gates.
+set endpoint_kinds {register_d register_si register_other gate_enable gate_test sram_gate_enable sram_enable \
+  sram_other port}
 
 proc endpoint_kind {pin} {
   if {[sta::Pin_is_top_level_port $pin]} {
@@ -54,7 +136,10 @@ proc endpoint_kind {pin} {
   set master [[[$iterm getInst] getMaster] getName]
   set terminal [[$iterm getMTerm] getName]
   if {[string match ICG* $master]} {
-    return [expr {$terminal eq "ENA" ? "gate_enable" : "gate_test"}]
+    if {$terminal ne "ENA"} {
+      return gate_test
+    }
+    return [expr {[dict exists $::sram_gates [get_full_name $pin]] ? "sram_gate_enable" : "gate_enable"}]
   }
   if {[string match fakeram* $master]} {
     return [expr {$terminal in {ce_in we_in} ? "sram_enable" : "sram_other"}]
@@ -94,30 +179,9 @@ proc path_ends {group check} {
 proc scan_links {} {
   set links {}
   foreach start [path_starts freeze] {
-    set nets {}
-    foreach iterm [[sta::sta_to_db_inst $start] getITerms] {
-      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-        lappend nets [$iterm getNet]
-      }
-    }
-    while {[llength $nets]} {
-      set net [lindex $nets 0]
-      set nets [lrange $nets 1 end]
-      foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} {
-          continue
-        }
-        set inst [$iterm getInst]
-        set cell [sta::find_liberty_cell [[$inst getMaster] getName]]
-        if {[$cell is_buffer] || [$cell is_inverter]} {
-          foreach output [$inst getITerms] {
-            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-              lappend nets [$output getNet]
-            }
-          }
-        } elseif {[[$iterm getMTerm] getName] eq "SI"} {
-          lappend links "[get_full_name $start] -> [get_full_name [sta::find_pin [$inst getName]/SI]]"
-        }
+    foreach iterm [reached_inputs [output_pins [sta::sta_to_db_inst $start]]] {
+      if {[[$iterm getMTerm] getName] eq "SI"} {
+        lappend links "[get_full_name $start] -> [get_full_name [sta::find_pin [[$iterm getInst] getName]/SI]]"
       }
     }
   }
@@ -157,6 +221,7 @@ foreach command $exception_commands {
 read_constraints
 set figures {}
 set faults {}
+set unreached {}
 set table {}
 foreach group {freeze tready} {
   foreach check {setup hold} {
@@ -215,6 +280,15 @@ foreach group {freeze tready} {
       check_fail "the $group group has no timed $check endpoint in $mode mode at $corner"
     }
 
+    # SRAM gate enables
+    if {$group eq "freeze"} {
+      foreach enable [dict keys $sram_gates] {
+        if {![dict exists $endpoints $enable]} {
+          lappend unreached [list $check $enable]
+        }
+      }
+    }
+
     # Endpoints and worst slack by kind
     set label ${group}_${check}_${mode}_$corner
     foreach kind $::endpoint_kinds {
@@ -237,19 +311,22 @@ foreach group {freeze tready} {
       }
     }
     if {$group eq "freeze"} {
-      lappend figures ${label}_scan_links [llength $links]
+      lappend figures ${label}_scan_links [llength $links] ${label}_sram_gates [dict size $sram_gates]
     }
     lappend figures ${label}_start_points [llength [path_starts $group]] \
       ${label}_endpoints [dict size $endpoints] ${label}_untimed_endpoints [dict size $untimed]
     foreach kind $::endpoint_kinds {
       set slack_ps [expr {$worst($kind) eq "" ? "-" : [format %.1f [expr {[dict get $worst($kind) slack] * 1e12}]]}]
+      if {$kind eq "sram_gate_enable" && [dict size $sram_gates] == 0} {
+        set slack_ps absent
+      }
       if {$count($kind) || $untimed_count($kind)} {
         lappend figures ${label}_${kind}_endpoints $count($kind) ${label}_${kind}_untimed $untimed_count($kind)
         if {$slack_ps ne "-"} {
           lappend figures ${label}_${kind}_worst_slack_ps $slack_ps
         }
       }
-      lappend table [format "%-7s %-6s %-6s %-6s %-15s %6d %8s %8d" \
+      lappend table [format "%-7s %-6s %-6s %-6s %-16s %6d %8s %8d" \
         $group $check $mode $corner $kind $count($kind) $slack_ps $untimed_count($kind)]
     }
     lappend figures ${label}_worst_slack_ps [format %.1f [expr {[dict get $worst_all slack] * 1e12}]]
@@ -262,7 +339,8 @@ foreach group {freeze tready} {
 }
 
 # RESULT
-# Slack is in ps, and a dash marks a kind with no timed endpoint.
+# Slack is in ps. A dash marks a kind with no timed endpoint, and absent marks the SRAM gate enables of a
+# layout without SRAM gates.
 write_figures $check_dir/stall_paths_${mode}_$corner.txt $figures
 set channel [open $check_dir/stall_paths_${mode}_$corner.table w]
 foreach line $table {
@@ -273,8 +351,16 @@ close $channel
 foreach fault [lrange $faults 0 19] {
   puts "fault: $fault"
 }
+foreach miss [lrange $unreached 0 19] {
+  puts "fault: no timed freeze [lindex $miss 0] path reaches SRAM gate enable [lindex $miss 1]"
+}
 if {[llength $faults]} {
   check_fail "[llength $faults] stall paths are covered by an exception or unchecked in $mode mode at $corner"
+}
+if {[llength $unreached]} {
+  set missed [lsort -unique [lmap miss $unreached {lindex $miss 1}]]
+  check_fail "[llength $missed] of [dict size $sram_gates] SRAM gate enables are reached by no timed freeze path\
+    in $mode mode at $corner"
 }
 set negative {}
 foreach {name value} $figures {
@@ -285,4 +371,9 @@ foreach {name value} $figures {
 if {[llength $negative]} {
   check_fail "negative slack in $mode mode at $corner: [join $negative {, }]"
 }
-puts "CHECK PASS stall_paths: no exception covers the stall paths, and every slack is met in $mode mode at $corner"
+if {[dict size $sram_gates]} {
+  puts "CHECK PASS stall_paths: no exception covers the stall paths, the freeze reaches all\
+    [dict size $sram_gates] SRAM gate enables, and every slack is met in $mode mode at $corner"
+} else {
+  puts "CHECK PASS stall_paths: no exception covers the stall paths, and every slack is met in $mode mode at $corner"
+}

@@ -29,4 +29,37 @@ CHECK_DIR=$bad_dir CHECK_MODE=shift CHECK_CORNER=FF CHECK_SDC=$bad_dir/bad_shift
   ${OPENROAD:-openroad} -no_init -exit scripts/stall_paths.tcl > "$bad_dir/check_shift.log" 2>&1
 status=$?
 grep -E '^(fault|CHECK)' "$bad_dir/check_shift.log"
-[ $status -ne 0 ] && grep -q '^fault: freeze hold scan link .* is not timed' "$bad_dir/check_shift.log"
+[ $status -ne 0 ] && grep -q '^fault: freeze hold scan link .* is not timed' "$bad_dir/check_shift.log" || exit 1
+
+# SRAM GATE ENABLES
+# A copy of the layout leaves the enable of one SRAM clock gate unconnected, as a gate whose enable missed the
+# freeze would be. A layout without SRAM gates has no such pin to cut, and its tables must show the kind absent.
+enable=$(sed -n 's/^sram gate enable \([^ ]*\) for .*/\1/p' "$bad_dir/check.log" | head -n 1)
+if [ -z "$enable" ]; then
+  grep '^sram gates' "$bad_dir/check.log"
+  grep -q '^sram gates: none in this layout' "$bad_dir/check.log" \
+    && grep -Eq '^freeze +setup +func +FF +sram_gate_enable +0 +absent ' "$bad_dir/stall_paths_func_FF.table" || exit 1
+  echo "stall_paths_bad: no SRAM clock gate in this layout, so no copy without an SRAM gate enable is made"
+  exit 0
+fi
+instance=$(echo "${enable%/ENA}" | sed 's/\[/\\[/g; s/\]/\\]/g')
+PIN="( $instance ENA )" awk '
+  /^NETS / { nets = 1 }
+  /^END NETS/ { nets = 0 }
+  nets && index($0, ENVIRON["PIN"]) {
+    at = index($0, ENVIRON["PIN"])
+    $0 = substr($0, 1, at - 1) substr($0, at + length(ENVIRON["PIN"]))
+    cut++
+  }
+  { print }
+  END { if (cut != 1) exit 1 }
+' "$CHECK_DEF" > "$bad_dir/bad.def" || { echo "stall_paths_bad: no single net of $CHECK_DEF connects $enable"; exit 1; }
+
+mkdir -p "$bad_dir/sram_gate"
+CHECK_DIR=$bad_dir/sram_gate CHECK_DEF=$bad_dir/bad.def CHECK_CORNER=FF CHECK_SDC=$FUNC_SDC \
+  ${OPENROAD:-openroad} -no_init -exit scripts/stall_paths.tcl > "$bad_dir/check_sram_gate.log" 2>&1
+status=$?
+grep -E '^(sram gates|fault|CHECK)' "$bad_dir/check_sram_gate.log"
+[ $status -ne 0 ] && grep -qxF "fault: no timed freeze setup path reaches SRAM gate enable $enable" "$bad_dir/check_sram_gate.log" \
+  && grep -q '^CHECK FAIL stall_paths: 1 of [0-9]* SRAM gate enables are reached by no timed freeze path' \
+    "$bad_dir/check_sram_gate.log"
