@@ -19,7 +19,7 @@ METAL_MAKE = $(MAKE) --no-print-directory BUILD=$(METAL_DIR) DESIGN=$(METAL_DESI
   SPARE_COVERAGE_ARGS="--used $(METAL_LAYOUT)/metal.json --report-bounds" \
   LAYOUT_CHECKS="check-revision check-spare-coverage check-frozen-except" LAYOUT_CHECK_TESTS="$(STAGE_CHECK_TESTS) $(METAL_CHECK_TESTS)"
 
-.PHONY: metal-src metal-synth metal-stage metal-final metal-picture metal-checks metal-test-checks metal-idle metal-leakage \
+.PHONY: metal-src metal-synth metal-stage metal-final metal-picture metal-checks metal-test-checks metal-idle metal-power-reference metal-power-breakdown metal-leakage \
   metal-handoff metal-handoff-check
 
 ifeq ($(BUILD),build)
@@ -77,6 +77,16 @@ metal-test-checks: metal-final
 # The idle check alone, whose activity files the power breakdown of release 1.4 starts from.
 metal-idle: metal-final
 	@$(METAL_MAKE) check-idle-ratio
+
+# Release 1.3 under the power window of release 1.4: sign-off's power and drop checks on its layout, and the
+# breakdown of that power.
+METAL_REFERENCE_DIR := build/signoff/lp_reference
+
+metal-power-reference: metal-final
+	signoff run signoff/hornsea_dqc_lp_reference.toml --only power,ir -j $(SIGNOFF_CORES) --out $(METAL_REFERENCE_DIR)
+
+metal-power-breakdown: metal-final
+	@$(METAL_MAKE) power-breakdown POWER_SIGNOFF_DIR=$(METAL_REFERENCE_DIR)
 
 metal-leakage: metal-final
 	@$(METAL_MAKE) check-leakage

@@ -28,7 +28,8 @@ CHECK_TARGETS := check-four-state check-scan-shift check-slvt-share check-utiliz
 STAGE_CHECK_TESTS := tests/revision_check_bad.sh tests/spare_coverage_bad.sh tests/frozen_except_bad.sh
 METAL_CHECK_TESTS := tests/metal_check_bad.sh
 PATCH_CHECK_TESTS := tests/patch_check_bad.sh
-CHECK_TESTS := $(filter-out $(STAGE_CHECK_TESTS) $(METAL_CHECK_TESTS) $(PATCH_CHECK_TESTS),$(wildcard tests/*_bad.sh)) \
+POWER_CHECK_TESTS := tests/power_breakdown_bad.sh
+CHECK_TESTS := $(filter-out $(STAGE_CHECK_TESTS) $(METAL_CHECK_TESTS) $(PATCH_CHECK_TESTS) $(POWER_CHECK_TESTS),$(wildcard tests/*_bad.sh)) \
   $(LAYOUT_CHECK_TESTS)
 
 CHECKS_ENV = FLOW_HOME=$(FLOW_HOME) PLATFORM_DIR=$(PLATFORM_DIR) CHECK_THREADS=$(CHECK_THREADS) \
@@ -276,6 +277,25 @@ check-frozen-except: $(FROZEN_CONFIG) $(FROZEN_SUMMARY) scripts/frozen_except_ch
 	  > $(CHECKS_DIR)/frozen_except/frozen_except.log 2>&1; \
 	  status=$$?; cat $(CHECKS_DIR)/frozen_except/frozen_except.log; \
 	  [ $$status -eq 0 ] && grep -q '^CHECK PASS' $(CHECKS_DIR)/frozen_except/frozen_except.log
+
+# POWER BREAKDOWN
+# Power by class and unit from sign-off's instance table of a power run (POWER_SIGNOFF_DIR), and the duty of each
+# clock gate and SRAM from the idle check's activity. It reads the SRAM analysis powers from the locked limits of
+# the power-recovered build, and is no part of the checks.
+POWER_SIGNOFF_DIR ?= $(SIGNOFF_DIR)
+POWER_LIMITS ?= signoff/hornsea_dqc_lp.limits.toml
+POWER_BREAKDOWN_ENV = FLOW_HOME=$(FLOW_HOME) PLATFORM_DIR=$(PLATFORM_DIR) CHECK_THREADS=$(CHECK_THREADS) OPENROAD=$(OPENROAD)
+
+.PHONY: power-breakdown test-power-breakdown
+
+power-breakdown: $(FINAL_DEF) $(CHECK_SPEF) $(FUNC_SDC)
+	@$(POWER_BREAKDOWN_ENV) python3 scripts/power_breakdown.py $(CHECKS_DIR)/power_breakdown \
+	  --table $(POWER_SIGNOFF_DIR)/power/instances.tsv --report $(POWER_SIGNOFF_DIR)/report.json --limits $(POWER_LIMITS) \
+	  --def $(FINAL_DEF) --spef $(CHECK_SPEF) --sdc $(FUNC_SDC) --load-saif $(CHECKS_DIR)/idle_ratio/workload.saif \
+	  --idle-saif $(CHECKS_DIR)/idle_ratio/idle.saif --scope $(BENCH_TOP)/dut
+
+test-power-breakdown: $(FINAL_DEF) $(CHECK_SPEF)
+	@$(TEST_ENV) SIGNOFF_DIR=$(POWER_SIGNOFF_DIR) POWER_CONFIG=$(POWER_LIMITS) tests/power_breakdown_bad.sh
 
 # BAD INPUTS
 # Each generator writes a faulty copy of one input and passes only when its check fails on that copy. The
