@@ -57,7 +57,7 @@ bench-sim: $(SIM_DIR)/passed
 EQ_DIR := build/eq
 EQ_JOB := tools/eqcheck.yaml
 EQ_NETLIST_SCRIPT := tools/eq_netlist.tcl
-EQ_LIBS := $(foreach group,SEQ INVBUF SIMPLE AO OA,$(foreach vt,LVT SLVT,$(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2*.lib*)))
+EQ_LIBS := $(foreach group,SEQ INVBUF SIMPLE AO OA,$(foreach vt,LVT SLVT RVT,$(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2*.lib*)))
 EQ_MACRO_LIBS := $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
 
 $(EQ_DIR)/passed: $(STAMPS)/eq
