@@ -13,7 +13,7 @@ BACKEND_THREADS ?= 8
 
 BACKEND_ENV = FLOW_HOME=$(FLOW_HOME) LAYOUT_DIR=$(abspath $(LAYOUT_DIR)) FUNC_SDC=$(abspath $(FUNC_SDC)) \
   SHIFT_SDC=$(abspath $(SHIFT_SDC)) \
-  PNR_THREADS=$(or $(BACKEND_THREADS),$(THREADS),4) PNR_HOOK=$(PNR_HOOK)
+  PNR_THREADS=$(or $(BACKEND_THREADS),$(THREADS),4) PNR_HOOK=$(PNR_HOOK) POWER_RECOVERY=$(POWER_RECOVERY)
 BACKEND_SETUP = $(FUNC_SDC) $(SHIFT_SDC) flow/setup.tcl flow/floorplan.cfg $(PNR_HOOK)
 
 CTS_INPUTS = $(LAYOUT_DIR)/3_place.odb flow/cts.tcl $(BACKEND_SETUP)
@@ -26,6 +26,10 @@ VIEW_INPUTS = $(LAYOUT_DIR)/final_SS.spef $(LAYOUT_DIR)/final_FF.spef $(FINAL_IN
 GDS_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
   $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
 GDS_CELLS = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+ifneq ($(POWER_RECOVERY),)
+GDS_LEFS += $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef
+GDS_CELLS += $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds
+endif
 GDS_TECH = $(PLATFORM_DIR)/KLayout/asap7.lyt
 GDS_INPUTS = $(LAYOUT_DIR)/final.def flow/gds.py $(GDS_LEFS) $(GDS_CELLS) $(GDS_TECH)
 PICTURE_INPUTS = $(LAYOUT_DIR)/final.def flow/picture.tcl
@@ -47,7 +51,8 @@ final: $(LAYOUT_DIR)/final.def views gds picture picture-units
 # holds their checksums and is rewritten only when they differ.
 define content_stamp
 	@mkdir -p $(@D)
-	@{ echo "$(TOOL_VERSIONS)"; echo "core period $(CORE_PERIOD_PS) ps"; sha256sum $(1); } > $@.new
+	@{ echo "$(TOOL_VERSIONS)"; echo "core period $(CORE_PERIOD_PS) ps"; \
+	  $(if $(POWER_RECOVERY),echo "power recovery $(POWER_RECOVERY)";) sha256sum $(1); } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 

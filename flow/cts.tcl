@@ -268,14 +268,17 @@ foreach entry $macro_clocks {
 # SRAM CLOCK GATES ON THE REGISTER TREE
 # A gated macro is fed as above, with its gate ahead of the buffer. Its tap must lie earlier by the gate's
 # delay, so the candidates are the nearest tree nets that the clock reaches between gate_lead_min and
-# gate_lead_max before the registers' mean arrival.
-set gate_lead_min 15
+# gate_lead_max before the registers' mean arrival. The macro aims macro_lead before that mean: hold into the
+# macro then gains, and its read paths start earlier, while its inputs have hundreds of ps of setup to spare.
+set gate_lead_min 5
 set gate_lead_max 120
+set macro_lead 10
+set gate_candidates 40
 foreach entry $macro_gates {
   lassign $entry iterm gate_clock root
   lassign [$iterm getAvgXY] found pin_x pin_y
   set name [[$iterm getInst] getName]
-  set target [mean [register_arrivals $root]]
+  set target [expr {[mean [register_arrivals $root]] - $macro_lead}]
   set buffer [insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -load_pins [sta_pin $iterm] \
     -location [list [expr {double($pin_x) / $dbu}] [expr {double($pin_y) / $dbu}]] \
     -buffer_name clkbuf_macro -net_name clknet_macro]
@@ -294,7 +297,7 @@ foreach entry $macro_gates {
     lassign [center [$driver getInst]] driver_x driver_y
     lappend distances [list $net [expr {abs($driver_x - $pin_x) + abs($driver_y - $pin_y)}]]
   }
-  set candidates [lmap entry [lrange [lsort -integer -index 1 $distances] 0 [expr {$macro_candidates - 1}]] {
+  set candidates [lmap entry [lrange [lsort -integer -index 1 $distances] 0 [expr {$gate_candidates - 1}]] {
     lindex $entry 0
   }]
 
@@ -312,7 +315,7 @@ foreach entry $macro_gates {
     $gate_clock disconnect
   }
   $gate_clock connect $best
-  puts [format "%s gate fed from %s: %.1f ps, registers %.1f ps" $name [$best getName] $best_arrival $target]
+  puts [format "%s gate fed from %s: %.1f ps, aim %.1f ps" $name [$best getName] $best_arrival $target]
 }
 
 # MODES
@@ -336,20 +339,6 @@ repair_timing -hold -hold_margin 5
 sram_hold_offset unset
 set_dont_use $delay_cells
 
-# POWER RECOVERY
-# Cells on paths with slack to spare are sized down or take their RVT twin, keeping a setup margin for the
-# routed wires. Hold is repaired again after it, since a flop's twin needs more hold time.
-if {$power_recovery} {
-  set recovery_margin 15
-  report_power
-  repair_timing -recover_power 100 -setup_margin $recovery_margin
-  unset_dont_use $delay_cells
-  sram_hold_offset set
-  repair_timing -hold -hold_margin 5
-  sram_hold_offset unset
-  set_dont_use $delay_cells
-  report_power
-}
 detailed_placement
 check_placement
 

@@ -177,3 +177,40 @@ report_checks -path_delay min -corner fast -format full_clock_expanded -group_pa
 report_stage
 report_clock_skew
 report_clock_latency
+
+# POWER RECOVERY
+# On the routed layout and its extracted wires, cells with setup slack to spare take a twin of lower threshold
+# voltage. A twin has the same outline and pins, so no wire changes. Swapped cells on any path that ends under the
+# hold margin go back as well.
+if {$power_recovery} {
+  sram_hold_offset set
+  source $flow_dir/power_recovery.tcl
+  for {set round 0} {$round < $recovery_rounds} {incr round} {
+    set restored 0
+    foreach path [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 10000 \
+        -endpoint_path_count 1] {
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[sta::Pin_is_top_level_port $pin]} {
+          continue
+        }
+        set inst [[sta::sta_to_db_pin $pin] getInst]
+        if {[dict exists $swapped [$inst getName]]} {
+          $inst swapMaster [dict get $swapped [$inst getName]]
+          dict unset swapped [$inst getName]
+          incr restored
+        }
+      }
+    }
+    puts [format "power recovery: hold round %d, %d cells restored, hold WNS %.1f ps" $round $restored \
+      [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+    if {$restored == 0} {
+      break
+    }
+  }
+  sram_hold_offset unset
+  report_scene_slacks "after power recovery"
+  report_stage
+  write_db $layout_dir/6_eco.odb
+  write_def $layout_dir/6_eco.def
+}

@@ -10,12 +10,17 @@ PNR_THREADS ?= 4
 SPARE_REVISION ?=
 PIN_TABLE ?=
 PDN_REINFORCED ?=
+# POWER_RECOVERY = 1 offers the RVT cells to the layout and runs the power recovery step after timing repair.
+POWER_RECOVERY ?=
+# PLACE_DENSITY sets the placement's target density in place of its own 0.55.
+PLACE_DENSITY ?=
 OPENROAD ?= openroad
 FLOW_HOME ?= /opt/orfs/flow
 
 LAYOUT_ENV = FLOW_HOME=$(FLOW_HOME) LAYOUT_DIR=$(abspath $(LAYOUT_DIR)) SYNTH_NETLIST=$(abspath $(SYNTH_NETLIST)) \
   FUNC_SDC=$(abspath $(FUNC_SDC)) PNR_THREADS=$(PNR_THREADS) PNR_HOOK=$(PNR_HOOK) SPARE_REVISION=$(SPARE_REVISION) \
-  PIN_TABLE=$(if $(PIN_TABLE),$(abspath $(PIN_TABLE))) PDN_REINFORCED=$(PDN_REINFORCED)
+  PIN_TABLE=$(if $(PIN_TABLE),$(abspath $(PIN_TABLE))) PDN_REINFORCED=$(PDN_REINFORCED) \
+  POWER_RECOVERY=$(POWER_RECOVERY) PLACE_DENSITY=$(PLACE_DENSITY)
 CHECK_ENV = FLOW_HOME=$(FLOW_HOME) FLOORPLAN_DEF=$(LAYOUT_DIR)/2_floorplan.def PLACED_DEF=$(LAYOUT_DIR)/3_place.def \
   SCAN_CHAINS=$(LAYOUT_DIR)/scan_chains.txt
 
@@ -35,11 +40,13 @@ layout-picture: $(LAYOUT_DIR)/3_place.png
 $(LAYOUT_DIR)/2_floorplan.inputs: layout-inputs $(SYNTH_NETLIST)
 	@mkdir -p $(@D)
 	@{ echo "$(TOOL_VERSIONS)"; echo "core period $(CORE_PERIOD_PS) ps, pin table $(PIN_TABLE), grid $(PDN_REINFORCED)"; \
+	  $(if $(POWER_RECOVERY),echo "power recovery $(POWER_RECOVERY)";) \
 	  sha256sum $(FLOORPLAN_INPUTS); } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(LAYOUT_DIR)/3_place.inputs: $(LAYOUT_DIR)/2_floorplan.odb layout-inputs
 	@{ echo "$(TOOL_VERSIONS)"; echo "core period $(CORE_PERIOD_PS) ps, spare revision $(SPARE_REVISION)"; \
+	  $(if $(POWER_RECOVERY),echo "power recovery $(POWER_RECOVERY)";) $(if $(PLACE_DENSITY),echo "density $(PLACE_DENSITY)";) \
 	  sha256sum $(PLACE_INPUTS); } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 

@@ -3,7 +3,7 @@
 # with the pins and power pins of release 1.3. Its sources are those of release 1.3 with the release's own
 # patches applied after the released ones: the ID, then the power changes. The spare clusters and the revision's
 # read legs go in at placement, as in release 2.0, and release 1.3's power grid is kept as it stands.
-LP_DIR := build/lp
+LP_DIR ?= build/lp
 LP_PATCHES := $(METAL_PATCHES) eco/lp_id.patch eco/lp_power.patch
 LP_DESIGN := $(LP_DIR)/design.json
 LP_CONFIG := signoff/hornsea_dqc_lp.toml
@@ -13,12 +13,12 @@ LP_SIGNOFF_DIR := build/signoff/hornsea_dqc_lp
 LP_MAKE = $(MAKE) --no-print-directory BUILD=$(LP_DIR) DESIGN=$(LP_DESIGN) CONFIG=$(LP_CONFIG) \
   CHECKS_DIR=$(LP_CHECKS_DIR) SIGNOFF_DIR=$(LP_SIGNOFF_DIR) POWER_CONFIG=$(LP_CONFIG) \
   SCAN_CHAINS=$(LP_LAYOUT)/scan_chains.txt REVISION=0x06 SPARE_REVISION=0x06 PIN_TABLE=$(FAST_PIN_TABLE) \
-  IR_VDD_LIMIT_MV=16.7 IR_VSS_LIMIT_MV=14.6 IDLE_LOAD_LIMIT_MW=24.5 IDLE_LIMIT_MW=2.60 \
+  POWER_RECOVERY=1 IR_VDD_LIMIT_MV=16.7 IR_VSS_LIMIT_MV=14.6 IDLE_LOAD_LIMIT_MW=24.5 IDLE_LIMIT_MW=2.60 \
   LAYOUT_CHECKS="check-revision check-spare-coverage check-ir-pitch" \
   LAYOUT_CHECK_TESTS="tests/revision_check_bad.sh tests/spare_coverage_bad.sh"
 
 .PHONY: lp-src lp-synth lp-place lp-place-paths lp-cts lp-check-floorplan lp-early lp-final lp-checks lp-test-checks \
-  lp-lef-compare lp-handoff lp-handoff-check lp-picture lp-idle
+  lp-lef-compare lp-handoff lp-handoff-check lp-picture lp-idle lp-power-breakdown
 
 ifeq ($(BUILD),build)
 
@@ -63,6 +63,10 @@ lp-lef-compare:
 
 lp-idle: lp-final
 	@$(LP_MAKE) check-idle-ratio
+
+# Power by class and unit from the last whole sign-off run of the build and the activity of its last idle check.
+lp-power-breakdown: lp-final
+	@$(LP_MAKE) power-breakdown
 
 lp-test-checks: lp-final
 	@$(LP_MAKE) test-checks

@@ -2,7 +2,8 @@ source [file join [file dirname [file normalize [info script]]] setup.tcl]
 source $flow_dir/scan.tcl
 
 # SETTINGS
-set place_density 0.55
+# PLACE_DENSITY, where set, takes the place of the target density.
+set place_density [expr {[info exists ::env(PLACE_DENSITY)] && $::env(PLACE_DENSITY) ne "" ? $::env(PLACE_DENSITY) : 0.55}]
 set freeze_registers {u_stall.*}
 set output_stage_registers {u_quotient.*}
 set stage_start [clock seconds]

@@ -17,6 +17,11 @@ if {[info exists ::env(PNR_THREADS)]} {
 read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 read_lef $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef
 read_lef $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+# A power-recovered build also reads the RVT twins, which its power recovery step takes where paths have slack.
+set power_recovery [expr {[info exists ::env(POWER_RECOVERY)] && $::env(POWER_RECOVERY) ne ""}]
+if {$power_recovery} {
+  read_lef $platform_dir/lef/asap7sc7p5t_28_R_1x_220121a.lef
+}
 foreach macro $macro_masters {
   read_lef $platform_dir/lef/$macro.lef
 }
@@ -37,6 +42,10 @@ foreach {corner suffix} {slow SS fast FF} {
         read_liberty -corner $corner $file
       }
     }
+    # The kit's RVT view of the SIMPLE cells at FF has a second name, a link to the same file.
+    if {$power_recovery} {
+      read_liberty -corner $corner [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_RVT_${suffix}_nldm_2*.lib*]] 0]
+    }
   }
   foreach macro $macro_masters {
     read_liberty -corner $corner $lib_dir/$macro.lib
@@ -48,6 +57,10 @@ source $platform_dir/liberty_suppressions.tcl
 set_dont_use {
   *x1p*_ASAP7* *xp*_ASAP7*
   DFFHQx4_* DFFLQ* SDFL* DHL* DLL* *DC_ASAP7*
+}
+# The RVT cells are left to the power recovery step of the ECO stage, which judges them on extracted wires.
+if {$power_recovery} {
+  set_dont_use *_ASAP7_75t_R
 }
 
 # Every stage but the first starts from the previous stage's database.

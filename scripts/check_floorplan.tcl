@@ -2,7 +2,7 @@ set project_dir [file dirname [file dirname [file normalize [info script]]]]
 source $project_dir/flow/floorplan.cfg
 set lef_dir $::env(FLOW_HOME)/platforms/asap7/lef
 set lef_files [list $lef_dir/asap7_tech_1x_201209.lef $lef_dir/asap7sc7p5t_28_L_1x_220121a.lef \
-  $lef_dir/asap7sc7p5t_28_SL_1x_220121a.lef $lef_dir/fakeram_256x128.lef $lef_dir/fakeram7_256x32.lef \
+  $lef_dir/asap7sc7p5t_28_SL_1x_220121a.lef $lef_dir/asap7sc7p5t_28_R_1x_220121a.lef $lef_dir/fakeram_256x128.lef $lef_dir/fakeram7_256x32.lef \
   $lef_dir/fakeram7_128x64.lef]
 set reset_sync_patterns {u_core_reset.* u_apb_reset.* u_core_reset_pclk.* u_port_reset.*}
 set sync_first_stage_pattern {*.meta*}

@@ -117,7 +117,7 @@ if {[check_env CHECK_IR_STEP] eq "power"} {
 
 # GRID
 read_lef [need_file $platform_dir/lef/asap7_tech_1x_201209.lef]
-foreach vt {L SL} {
+foreach vt {L SL R} {
   read_lef [need_file $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef]
 }
 foreach macro $macro_masters {

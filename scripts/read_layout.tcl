@@ -32,7 +32,7 @@ set_thread_count [check_env CHECK_THREADS 4]
 proc read_cells {} {
   global platform_dir macro_masters
   read_lef [need_file $platform_dir/lef/asap7_tech_1x_201209.lef]
-  foreach vt {L SL} {
+  foreach vt {L SL R} {
     read_lef [need_file $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef]
   }
   foreach macro $macro_masters {
@@ -45,9 +45,9 @@ proc read_corners {corners} {
   global platform_dir macro_masters
   define_corners {*}$corners
   foreach corner $corners {
-    foreach group {SEQ INVBUF SIMPLE AO OA} {
-      foreach vt {LVT SLVT} {
-        set files [glob -nocomplain $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_2*.lib*]
+    foreach {group date} {SEQ 220123 INVBUF 220122 SIMPLE 211120 AO 211120 OA 211120} {
+      foreach vt {LVT SLVT RVT} {
+        set files [glob -nocomplain $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_${date}.lib*]
         if {[llength $files] != 1} {
           check_fail "expected one Liberty file for $group $vt $corner, found [llength $files]"
         }

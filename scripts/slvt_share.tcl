@@ -44,8 +44,8 @@ write_figures $check_dir/slvt_share.txt [list \
   macros $macros \
   slvt_share_pct [format %.2f $share]]
 
-if {$count(R) || $count(SRAM)} {
-  check_fail "[expr {$count(R) + $count(SRAM)}] cells are neither LVT nor SLVT"
+if {$count(SRAM)} {
+  check_fail "$count(SRAM) cells are of the SRAM threshold voltage, which the layout does not use"
 }
 if {$share > $limit_pct} {
   check_fail [format "SLVT is %.2f%% of %d cells, over the specification's %.0f%%" $share $cells $limit_pct]
