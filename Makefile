@@ -140,13 +140,36 @@ early-synth: $(SYNTH_NETLIST)
 # THREADS, since the layouts repeat exactly only at the same count.
 SIGNOFF_CORES ?= $(THREADS)
 
-# The sign-off command first, then the project's own checks, whatever the command gave. make signoff judges
-# release 1.3, the metal-only layout of flow/metal.mk, and then release 2.0, the grade of flow/fast.mk; make
-# signoff-1.2 the spare layout of flow/spare.mk that it
-# starts from, make signoff-1.1 the ECO layout of flow/patch.mk, and make signoff-base the layout of release 1.0.
-signoff: metal-final fast-final
-	status=0; signoff run $(METAL_CONFIG) -j $(SIGNOFF_CORES) || status=1; $(MAKE) --no-print-directory metal-checks || status=1; \
+# RELEASED LAYOUTS
+# The final DEF of each earlier release, as its release run recorded it. Releases 1.0 to 1.3 are rebuilt from this
+# checkout and compared byte for byte, and so is release 2.0 of the 1.2 GHz grade.
+RELEASE_DEFS := \
+  1.0:build/layout/final.def:4cd6181c8facdb73009f0a884127f308e6bbf3157b9e5394ed4a8395fe1ae974 \
+  1.1:build/eco/layout/final.def:063dc197de53b8b421e066074a06c6aa631d052f2022f78ddc3b3d289e8df9a3 \
+  1.2:build/spare/layout/final.def:fd9dd5af90f67ee9784e6cd1145bfeaed28580b61b1fa6efb023324bc1f9db48 \
+  1.3:build/metal/layout/final.def:98bf77f9926730abbc9cd9a6494a35a06b788dd794ebe28adb19cdf9799134ff \
+  2.0:build/fast/layout/final.def:d132d4669aff326f86d1d92353928d91780386e1fe748ca07d5af7d53bbdf878
+
+release-digests: metal-final fast-final
+	@scripts/release_digests.sh $(RELEASE_DEFS)
+
+# The sign-off command first, then the project's own checks, whatever the command gave. make signoff judges the
+# newest release of each grade, release 1.4 of flow/lp.mk and release 2.0 of flow/fast.mk, after release-digests
+# has rebuilt releases 1.0 to 1.3 and 2.0 and compared their final DEFs. make signoff-1.3 judges release 1.3, the
+# metal-only layout of flow/metal.mk, make signoff-1.2 the spare layout of flow/spare.mk that it starts from, make
+# signoff-1.1 the ECO layout of flow/patch.mk, and make signoff-base the layout of release 1.0.
+signoff: metal-final fast-final lp-final
+	status=0; $(MAKE) --no-print-directory release-digests || status=1; signoff run $(LP_CONFIG) -j $(SIGNOFF_CORES) || status=1; $(MAKE) --no-print-directory lp-checks || status=1; \
 	signoff run $(FAST_CONFIG) -j $(SIGNOFF_CORES) || status=1; $(MAKE) --no-print-directory fast-checks || status=1; \
+	[ $$status -eq 0 ]
+
+# Release 1.4 alone, the power-recovered 1.06 GHz build. Its frozen check reads release 1.3's final DEF.
+signoff-1.4: metal-final lp-final
+	status=0; signoff run $(LP_CONFIG) -j $(SIGNOFF_CORES) || status=1; $(MAKE) --no-print-directory lp-checks || status=1; \
+	[ $$status -eq 0 ]
+
+signoff-1.3: metal-final
+	status=0; signoff run $(METAL_CONFIG) -j $(SIGNOFF_CORES) || status=1; $(MAKE) --no-print-directory metal-checks || status=1; \
 	[ $$status -eq 0 ]
 
 # Release 2.0 alone, the 1.2 GHz grade built from RTL. Its frozen check reads release 1.3's final DEF.
@@ -174,12 +197,12 @@ mutant-proofs: eco-synth
 	  $(BUILD)/mutant_proofs
 
 # CI
-# Each step runs whatever the one before left, and the last line counts them. The bench, coverage and mutants are
-# those of release 1.3, on the patched sources; the flow through placement and its proofs are those of the base,
-# whose sources are unchanged. The grade of release 2.0 follows with its own bench, mutants, coverage, placement,
-# proof, early sign-off and floorplan check.
+# Each step runs whatever the one before left, and the last line counts them. CI judges the newest release of each
+# grade: the bench, mutants and coverage of release 1.4 on its patched sources, its flow through placement, the
+# proof of its placed netlist, its early sign-off and its floorplan check, and the same for release 2.0. The
+# earlier releases are rebuilt and compared by make signoff.
 CI_DIR := $(BUILD)/ci
-SIGNOFF_FUNCTION := $(BUILD)/signoff/ci_function
+LP_FUNCTION := $(BUILD)/signoff/ci_lp_function
 FAST_FUNCTION := $(BUILD)/signoff/ci_fast_function
 
 ci:
@@ -193,17 +216,15 @@ ci:
 	  python3 -c 'import json, sys; sys.exit(json.load(open(sys.argv[1]))["checks"]["bench"]["status"] != "pass")' \
 	    $$1/report.json 2> /dev/null; \
 	}; \
-	step metal_src $(MAKE) --no-print-directory metal-src; \
-	step function signoff run $(METAL_CONFIG) --only lock,design,bench -j $(THREADS) --out $(SIGNOFF_FUNCTION); \
-	if bench_passed $(SIGNOFF_FUNCTION); then \
-	  step mutants signoff run $(METAL_CONFIG) --only mutants,coverage -j $(THREADS) --out $(BUILD)/signoff/ci_mutants; \
-	else echo "== mutants: not run, since the bench does not pass yet"; fi; \
-	step metal_synth $(MAKE) --no-print-directory metal-synth; \
-	step synth $(MAKE) --no-print-directory synth; \
-	step place $(MAKE) --no-print-directory place; \
-	step eq $(MAKE) --no-print-directory eq; \
-	step early signoff run $(CONFIG) --early $(PLACED_DEF) -j $(THREADS) --out $(BUILD)/signoff/ci_early; \
-	step floorplan_check $(MAKE) --no-print-directory check-floorplan; \
+	step lp_src $(MAKE) --no-print-directory lp-src; \
+	step lp_function signoff run $(LP_CONFIG) --only lock,design,bench -j $(THREADS) --out $(LP_FUNCTION); \
+	if bench_passed $(LP_FUNCTION); then \
+	  step lp_mutants signoff run $(LP_CONFIG) --only mutants,coverage -j $(THREADS) --out $(BUILD)/signoff/ci_lp_mutants; \
+	else echo "== lp_mutants: not run, since the bench of release 1.4 does not pass yet"; fi; \
+	step lp_place $(MAKE) --no-print-directory lp-place; \
+	step lp_eq $(LP_MAKE) eq EQ_DIR=$(LP_DIR)/eq; \
+	step lp_early signoff run $(LP_CONFIG) --early $(LP_LAYOUT)/3_place.def -j $(THREADS) --out $(BUILD)/signoff/ci_lp_early; \
+	step lp_floorplan_check $(LP_MAKE) check-floorplan; \
 	step fast_src $(MAKE) --no-print-directory fast-src; \
 	step fast_function signoff run $(FAST_CONFIG) --only lock,design,bench -j $(THREADS) --out $(FAST_FUNCTION); \
 	if bench_passed $(FAST_FUNCTION); then \
@@ -224,4 +245,4 @@ help:
 	@echo "2.0's fast-src | fast-synth | fast-place | fast-place-paths | fast-final | fast-checks | fast-handoff |"
 	@echo "signoff-2.0; mutant-proofs"
 
-.PHONY: help bench bench-verilator bench-sim unit-benches synth eq early early-synth signoff signoff-2.0 signoff-1.2 signoff-1.1 signoff-base mutant-proofs ci FORCE
+.PHONY: help bench bench-verilator bench-sim unit-benches synth eq early early-synth signoff signoff-1.4 signoff-1.3 signoff-2.0 release-digests signoff-1.2 signoff-1.1 signoff-base mutant-proofs ci FORCE
