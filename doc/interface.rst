@@ -183,8 +183,8 @@ Register map
    * - 0x000
      - ID
      - RO
-     - 0x44514304
-     - identification; bits 7:0 give the revision
+     - 0x44514306
+     - identification; bits 7:0 give the revision, which differs by release (below)
    * - 0x004
      - CTRL
      - WO
@@ -277,9 +277,10 @@ before. The count stops at 2^24 - 1. An accepted START and ``rst_n`` clear it, a
 until the next START. A read while BUSY returns the count of one cycle between the access's request and its
 response, never bits of two counts.
 
-ID gives the layout's revision in bits 7:0 and reads 0x44514304 in release 1.3. Revision 01 is release 1.0, which
-has no STALL_CYCLES, revision 02 is release 1.1, revision 03 is release 1.2, revision 04 is release 1.3, and
-revision 05 is release 2.0, the 1.2 GHz grade, whose registers are release 1.3's. On
+ID gives the layout's revision in bits 7:0 and reads 0x44514306 in release 1.4. Revision 01 is release 1.0, which
+has no STALL_CYCLES, revision 02 is release 1.1, revision 03 is release 1.2, revision 04 is release 1.3,
+revision 05 is release 2.0, the 1.2 GHz grade, and revision 06 is release 1.4, the power-recovered 1.06 GHz
+build. Releases 2.0 and 1.4 have release 1.3's registers. On
 revision 01 an access to 0x040 is refused. Before revision 04, ERROR bit 6 reads 0 and ignores writes. Bits 31:8
 are fixed (0x445143). From revision 03 the revision byte is set by wiring: each bit is read from one of two tie
 cells, so a metal-only revision of the layout changes it, and a later revision may differ from release 1.2 in the
