@@ -10,10 +10,13 @@ PYTHON_EXE ?= python3
 MACROS ?= fakeram_256x128 fakeram7_256x32 fakeram7_128x64
 TOP ?= hornsea_dqc
 BACKEND_THREADS ?= 8
+# CLOCK_ROOT_BUFFER sets the root buffer of the clock trees in place of BUFx24.
+CLOCK_ROOT_BUFFER ?=
 
 BACKEND_ENV = FLOW_HOME=$(FLOW_HOME) LAYOUT_DIR=$(abspath $(LAYOUT_DIR)) FUNC_SDC=$(abspath $(FUNC_SDC)) \
   SHIFT_SDC=$(abspath $(SHIFT_SDC)) \
-  PNR_THREADS=$(or $(BACKEND_THREADS),$(THREADS),4) PNR_HOOK=$(PNR_HOOK) POWER_RECOVERY=$(POWER_RECOVERY)
+  PNR_THREADS=$(or $(BACKEND_THREADS),$(THREADS),4) PNR_HOOK=$(PNR_HOOK) POWER_RECOVERY=$(POWER_RECOVERY) \
+  CLOCK_ROOT_BUFFER=$(CLOCK_ROOT_BUFFER)
 BACKEND_SETUP = $(FUNC_SDC) $(SHIFT_SDC) flow/setup.tcl flow/floorplan.cfg $(PNR_HOOK)
 
 CTS_INPUTS = $(LAYOUT_DIR)/3_place.odb flow/cts.tcl $(BACKEND_SETUP)
@@ -52,7 +55,8 @@ final: $(LAYOUT_DIR)/final.def views gds picture picture-units
 define content_stamp
 	@mkdir -p $(@D)
 	@{ echo "$(TOOL_VERSIONS)"; echo "core period $(CORE_PERIOD_PS) ps"; \
-	  $(if $(POWER_RECOVERY),echo "power recovery $(POWER_RECOVERY)";) sha256sum $(1); } > $@.new
+	  $(if $(POWER_RECOVERY),echo "power recovery $(POWER_RECOVERY)";) \
+	  $(if $(CLOCK_ROOT_BUFFER),echo "clock root buffer $(CLOCK_ROOT_BUFFER)";) sha256sum $(1); } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 

@@ -170,8 +170,11 @@ puts "macro clock pins taken off the tree: [llength $macro_clocks], macro clock 
 
 # TREE
 # The skew bound keeps the registers at the ports within 30 ps of their mean arrival, as sign-off asks.
+# The root buffer also heads the tree behind each clock gate. CLOCK_ROOT_BUFFER, where set, takes its place.
 set clock_buffers {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx24_ASAP7_75t_L -sink_clustering_enable \
+set root_buffer [expr {[info exists ::env(CLOCK_ROOT_BUFFER)] && $::env(CLOCK_ROOT_BUFFER) ne "" ?
+  $::env(CLOCK_ROOT_BUFFER) : "BUFx24_ASAP7_75t_L"}]
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $root_buffer -sink_clustering_enable \
   -max_skew 30
 
 set roots {}

@@ -4,7 +4,7 @@
 # patches applied after the released ones: the ID, then the power changes. The spare clusters and the revision's
 # read legs go in at placement, as in release 2.0, and release 1.3's power grid is kept as it stands.
 LP_DIR ?= build/lp
-LP_PATCHES := $(METAL_PATCHES) eco/lp_id.patch eco/lp_power.patch
+LP_PATCHES := $(METAL_PATCHES) eco/lp_id.patch eco/lp_power.patch eco/lp_gating.patch eco/lp_multiplier.patch
 LP_DESIGN := $(LP_DIR)/design.json
 LP_CONFIG := signoff/hornsea_dqc_lp.toml
 LP_LAYOUT := $(LP_DIR)/layout
@@ -13,7 +13,7 @@ LP_SIGNOFF_DIR := build/signoff/hornsea_dqc_lp
 LP_MAKE = $(MAKE) --no-print-directory BUILD=$(LP_DIR) DESIGN=$(LP_DESIGN) CONFIG=$(LP_CONFIG) \
   CHECKS_DIR=$(LP_CHECKS_DIR) SIGNOFF_DIR=$(LP_SIGNOFF_DIR) POWER_CONFIG=$(LP_CONFIG) \
   SCAN_CHAINS=$(LP_LAYOUT)/scan_chains.txt REVISION=0x06 SPARE_REVISION=0x06 PIN_TABLE=$(FAST_PIN_TABLE) \
-  POWER_RECOVERY=1 IR_VDD_LIMIT_MV=16.7 IR_VSS_LIMIT_MV=14.6 IDLE_LOAD_LIMIT_MW=24.5 IDLE_LIMIT_MW=2.60 \
+  POWER_RECOVERY=1 PLACE_DENSITY=0.70 IR_VDD_LIMIT_MV=16.7 IR_VSS_LIMIT_MV=14.6 IDLE_LOAD_LIMIT_MW=24.5 IDLE_LIMIT_MW=2.60 \
   LAYOUT_CHECKS="check-revision check-spare-coverage check-ir-pitch" \
   LAYOUT_CHECK_TESTS="tests/revision_check_bad.sh tests/spare_coverage_bad.sh"
 

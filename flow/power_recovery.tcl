@@ -1,8 +1,8 @@
 # Sourced by eco.tcl on the routed layout, where POWER_RECOVERY is set. Cells on paths with slack to spare take
 # their slower twin of lower threshold voltage, SLVT to LVT and LVT to RVT, a pass for each slack threshold. Cells
 # on paths that end under the margin go back, until every path meets it. The clock network keeps its cells.
-set recovery_margin 15
-set recovery_thresholds {150 100 70 50 35 25}
+set recovery_margin 10
+set recovery_thresholds {150 100 70 50 35 25 20}
 set recovery_rounds 20
 
 # CLOCK NETWORK
