@@ -22,7 +22,8 @@ BACKEND_SETUP = $(FUNC_SDC) $(SHIFT_SDC) flow/setup.tcl flow/floorplan.cfg $(PNR
 CTS_INPUTS = $(LAYOUT_DIR)/3_place.odb flow/cts.tcl $(BACKEND_SETUP)
 EXTRACTION_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
 ROUTE_INPUTS = $(LAYOUT_DIR)/4_cts.odb flow/route.tcl $(EXTRACTION_RULES) $(BACKEND_SETUP)
-ECO_INPUTS = $(LAYOUT_DIR)/5_route.odb flow/eco.tcl $(EXTRACTION_RULES) $(BACKEND_SETUP)
+ECO_INPUTS = $(LAYOUT_DIR)/5_route.odb flow/eco.tcl $(EXTRACTION_RULES) $(BACKEND_SETUP) \
+  $(if $(POWER_RECOVERY),flow/power_recovery.tcl)
 FINAL_INPUTS = $(LAYOUT_DIR)/6_eco.odb flow/final.tcl $(EXTRACTION_RULES) $(BACKEND_SETUP)
 VIEW_INPUTS = $(LAYOUT_DIR)/final_SS.spef $(LAYOUT_DIR)/final_FF.spef $(FINAL_INPUTS)
 

@@ -133,4 +133,42 @@ for {set round 0} {$round < $recovery_rounds && [setup_wns] < $recovery_margin} 
     break
   }
 }
+# SLEW AND CAPACITANCE
+# A slower twin drives less. A swapped cell that drives a pin over its slew or capacitance limit goes back.
+proc limit_violators {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -violators
+  set report [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $report "\n"] {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)$} $line -> pin]} {
+      lappend pins $pin
+    } elseif {[string match *VIOLATED* $line]} {
+      error "power recovery: cannot read the limit report's line: $line"
+    }
+  }
+  return [lsort -unique $pins]
+}
+
+for {set round 0} {$round < $recovery_rounds} {incr round} {
+  set violators [limit_violators]
+  set restored 0
+  foreach name $violators {
+    set net [[sta::sta_to_db_pin [get_pins $name]] getNet]
+    set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set inst [$driver getInst]
+    if {[dict exists $swapped [$inst getName]]} {
+      $inst swapMaster [dict get $swapped [$inst getName]]
+      dict unset swapped [$inst getName]
+      incr restored
+    }
+  }
+  puts "power recovery: limit round $round, [llength $violators] pins over a slew or capacitance limit, $restored cells restored"
+  if {$restored == 0} {
+    break
+  }
+}
 puts "power recovery: after, [vt_counts], [dict size $swapped] cells swapped"
