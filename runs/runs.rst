@@ -211,6 +211,33 @@ Runs
      - 0
      - 0
      - 9,964
+   * - 22 (22_release_1_3_power.rst)
+     - 883e91f
+     - release 1.3's layout: sign-off's power and drop checks over the steady window of release 1.4 (79.02 mW, 27.06 mW of cells), and the power breakdown
+     -
+     -
+     -
+     -
+     -
+     -
+   * - 23 (23_power_levers.rst)
+     - 424248e to 43cdd84
+     - release 1.4: trial layouts to GDS, one lever class at a time, judged by the own check and sign-off's power check (60.61 to 58.72 mW, cells 27.39 to 25.50 mW)
+     - +38.3 to +10.0 ps (flow)
+     - 0
+     - +5.0 to +7.2 ps (flow)
+     - 0, and 1 or 2 edges in three rejected trials
+     - 0
+     -
+   * - 24 (24_lp_first_signoff.rst)
+     - 43cdd84
+     - release 1.4: whole sign-off, SIGNOFF FAIL on slew, mutants, the power goal and the record
+     - +16.7 ps
+     - 0
+     - +5.9 ps
+     - 0
+     - 0
+     - 9,764
 
 WNS is setup at SS and hold at FF, from sign-off's own extraction where the run reached it. Cell area is
 sign-off's, without fill, decap and taps.
