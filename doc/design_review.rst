@@ -397,3 +397,49 @@ each before they were locked. Row X1 is a finding on release 1.3 and its records
        design's. The mutant stays a listed survivor.
      - ``make check-idle-ratio`` on a build of the grade with tests/cases/mutants/frame_counter_rest.patch,
        ``make fast-rest-idle``: 11.71% against the design's 10.37% (run 20)
+   * - P1
+     - A draft of release 1.4 read the own idle check's 27.18 mW against sign-off's 21.15 mW of standard cells as
+       6 mW of glitches. Neither simulation has cell delays. The own check takes the workload's steady window
+       (quotients 512 to 1280 at C = 6), while sign-off, with no window, averaged the whole run with its setup,
+       fill and drain. Over the steady window sign-off reads 27.06 mW for release 1.3's cells.
+     - high
+     - The locked limits of ``hornsea_dqc_lp`` take sign-off's power from ``load_start_ns`` to ``load_end_ns``,
+       the targets are stated on that window, and no lever aims at glitches, which neither figure counts.
+     - sign-off's power check on the release 1.3 layout over the window, 79.02 mW with 27.06 mW of cells, against
+       the own check's 27.18 mW (run 22), and both figures on every release 1.4 layout (runs 23 and 24)
+   * - P2
+     - The draft goal of 57.0 mW on the whole run was met by the SRAM clock gates alone, since the kit's SRAM
+       model charges 1.345 pJ on every clock edge whatever the enable, while the 28 mW of analysis power already
+       stands for the arrays' access power. On silicon most of that saving is not there.
+     - high
+     - The goal is 58.0 mW over the steady window, which the SRAM gates alone reach only to about 60.4 mW, and
+       the standard cells must also fall by 10%. The release notes give power with and without the SRAM
+       clock-pin term and count only the cells' saving as a silicon figure.
+     - the locked ``power_mw`` goal and the release notes' table (release 1.4): the SRAM gates alone give
+       60.61 mW (run 23)
+   * - P3
+     - With the forward pass two batches ahead, the point bank is read in cycle 1 of a frame and written in
+       cycle 9, and the snapshot takes x in cycle 10. A capture that relied on a gated macro holding its output
+       would take batch k+2's point.
+     - high
+     - Every capture register still loads on the cycle after its read, frozen or not, and no read data is taken
+       from a macro after another access to the same bank. The SRAM clock gates open on exactly the macro's
+       access enable, the freeze included.
+     - ``stall_sweep``, ``backpressure`` and ``c1``, bit-exact on the release 1.4 RTL and both netlists in
+       sign-off (run 24)
+   * - P4
+     - The locked bench compares the ID with the model's ``ID_VALUE``, 0x44514304 after the four locked patches,
+       so a release 1.4 with ID 0x44514306 and no patch of its own fails the bench.
+     - medium
+     - eco/lp_id.patch, after the four locked patches, sets the ID to 0x44514306 in the model, the unit bench
+       and the revision's tie cells, and nothing else. eco/faults/revision_06_bit1_low.patch leaves bit 1 of the
+       revision on its tie-low cell and must fail the bench.
+     - the bench on the release 1.4 sources, and sign-off's ``faults`` check (run 24)
+   * - P5
+     - The draft had ``make signoff`` judge only releases 1.4 and 2.0. Both hold their pins to release 1.3's DEF,
+       and the chain of releases 1.0 to 1.3 was rebuilt but no longer compared.
+     - medium
+     - ``make signoff`` runs ``make release-digests``, which compares the rebuilt final DEFs of releases 1.0 to
+       1.3 and 2.0 with their recorded digests, and then judges 1.4 and 2.0. ``make signoff-1.3`` and the
+       earlier targets still judge those releases.
+     - tests/release_digests_bad.sh, and the table of final DEF digests of the release run

@@ -1224,6 +1224,207 @@ power, which no check had measured. It is measured once on the grade: the idle c
 with tests/cases/mutants/frame_counter_rest.patch applied (``make fast-rest-idle``), and reads 11.71%, with
 3.71 mW idle against 31.70 mW under load. The mutant costs 0.44 mW of idle power and stays within the limit.
 
+Release 1.4: power recovery on the 1.06 GHz grade
+-------------------------------------------------
+
+The prover die carries 16 instances of the block, so each milliwatt of the block counts sixteen times. Release
+1.4, level ``hornsea_dqc_lp``, is the release 1.3 function built again from RTL as a full mask set at 943 ps, with
+its power cut. It keeps release 1.3's die (121.23 x 242.46 um), signal pins, pin order, power pins, power grid,
+M8 and M9 straps and feed points, so it takes release 1.3's place on the chip. The 1.2 GHz grade stays at
+release 2.0.
+
+Its sources are release 1.3's with four patches of the release's own after the four released ones:
+
+- eco/lp_id.patch sets the ID to 0x44514306 (revision 06) in the model, the register file's unit bench and the
+  revision's tie cells, and changes nothing else, so the locked bench judges the build.
+- eco/lp_power.patch gives each SRAM macro its own clock gate (section SRAM clock gates).
+- eco/lp_gating.patch moves the control registers that synthesis left on the ungated clock behind clock gates of
+  their own (section Register clock gating).
+- eco/lp_multiplier.patch keeps two carry-save rows in the multipliers' first stage register, not three
+  (section Multiplier stage register).
+
+flow/lp.mk runs the base flow on a copy in build/lp/ (``make lp-src``, ``lp-synth``, ``lp-place``, ``lp-final``
+and ``lp-checks``) with ``POWER_RECOVERY=1``. The spares and the revision's read legs go in at the first
+placement, as in release 2.0, and the pins come from release 1.3's table. Sign-off's ``[frozen]`` table holds
+ports, pins, pin order and outline to release 1.3's final DEF, and eco/faults/revision_06_bit1_low.patch, which
+leaves bit 1 of the revision on its tie-low cell, must fail the bench.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's power check takes the workload's steady window, quotients 512 to 1280 at C = 6 (the bench's
+``load_start_ns`` to ``load_end_ns``), at TT and 943 ps. Both it and the own idle check take their activity from a
+simulation without cell delays, so neither counts glitches. On the release 1.3 layout sign-off reads 79.02 mW and
+the own check 27.18 mW of standard cells against sign-off's 27.06 mW (run 22). ``make metal-power-breakdown``
+splits it by class:
+
+.. list-table:: Release 1.3 over the steady window, mW (run 22)
+   :header-rows: 1
+
+   * - Class
+     - Sign-off
+     - Own check, load
+     - Own check, idle
+   * - SRAM analysis power of the limits
+     - 28.00
+     - 28.00
+     - 28.00
+   * - SRAM clock pins
+     - 22.87
+     - 22.87
+     - 22.82
+   * - SRAM leakage
+     - 1.03
+     - 1.03
+     - 1.03
+   * - register clock pins (9,791 flops)
+     - 5.43
+     - 5.40
+     - 1.12
+   * - register data, internal
+     - 2.66
+     - 2.66
+     - 0
+   * - register outputs, switching
+     - 1.57
+     - 1.58
+     - 0
+   * - clock tree buffers and nets (581 cells)
+     - 3.46
+     - 3.45
+     - 1.57
+   * - clock gates
+     - 0.36
+     - 0.36
+     - 0.08
+   * - hold buffers
+     - 0.21
+     - 0.21
+     - 0
+   * - combinational, internal
+     - 5.15
+     - 5.20
+     - 0
+   * - combinational, switching
+     - 8.12
+     - 8.22
+     - 0
+   * - standard-cell leakage
+     - 0.10
+     - 0.10
+     - 0.10
+
+The register clock-pin share is each register's internal power with its other pins held still. By unit, the batch
+inverter's cells draw 16.3 mW and the combiner's 6.0 mW, with 3.5 mW in the clock tree and under 0.5 mW in each
+other unit. The figures that decide the levers:
+
+- SRAM access duty at C = 6: each alpha bank is enabled in 47.6% of cycles and each point, prefix and row-sum bank
+  in 8.0 to 8.3%, so a macro that sees an edge only when it is accessed keeps about 4.2 mW of the 22.87 mW.
+- Clock gates: 136 gates clock 8,914 registers and are closed in 60.6% of the cycles under load, weighted by
+  registers, and 99.8% idle. The least efficient are the multipliers' and the operand preparation's stage gates,
+  closed in 1.3 to 4.7% of cycles, because at C = 6 the five multipliers are busy in every slot of the frame.
+- Registers on the ungated ``clk``: 789, of which 106 are spare flops. The rest are counters, selects and flags
+  with an enable and a synchronous reset or clear, which synthesis built with a hold multiplexer. Each draws about
+  1.3 uW of clock-pin power in every cycle, under load and idle.
+
+Targets
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.3
+     - Release 1.4
+   * - Sign-off power over the steady window (``power_mw``, locked goal)
+     - 79.02 mW
+     - at most 58.0 mW
+   * - Standard cells under load, sign-off's sequential, combinational and clock groups
+     - 27.06 mW
+     - at most 24.4 mW
+   * - Standard cells under load, own idle check
+     - 27.18 mW
+     - at most 24.5 mW
+   * - Standard cells idle, own idle check
+     - 2.88 mW
+     - at most 2.60 mW, and at most 15% of load
+
+Everything else is release 1.3's, and the own idle check holds both bounds (``IDLE_LOAD_LIMIT_MW``,
+``IDLE_LIMIT_MW``). The SRAM gates alone bring sign-off's figure to about 60.4 mW, so the goal also needs the
+cells' saving.
+
+The kit's SRAM model charges a deselected edge as fully as an access, and the 28.00 mW of analysis power already
+stands for the arrays' access power. A compiled SRAM charges much less for a deselected edge, so on silicon most of
+the SRAM gates' saving is not there. Only the standard cells' saving counts for the chip's power plan.
+
+SRAM clock gates
+~~~~~~~~~~~~~~~~
+
+Each SRAM wrapper holds a ``dqc_clock_gate`` in front of its macro, enabled by the macro's own access enable, so
+the macro sees an edge only in a cycle that reads or writes it. That enable already carries the freeze, so a
+frozen cycle gives the macro no edge. Every capture register still loads on the cycle after its read, frozen or
+not (design review, row R2), and no read data is taken from a macro after another access to the same bank
+(row P3). The gate's test enable is ``scan_en``, as for every other gate.
+
+The gated branch must reach the macro when the ungated one did, since the SRAM inputs' hold at FF (+6.2 ps in
+release 1.3) and the backward pass's read-multiply-write loop both depend on it. flow/cts.tcl takes the gate's
+clock pin off the tree before it is built, moves the gate to the macro's clock pin with a BUFx6f after it, and
+then feeds the gate from the tree net, among the 40 nearest that the clock reaches 5 to 120 ps ahead of the
+registers' mean arrival, whose arrival at the macro comes closest to 10 ps before that mean. The tap therefore lies
+earlier by the gate's delay. The 10 ps lead helps hold into the macro and starts its read paths earlier, while its
+inputs keep hundreds of picoseconds of setup. The stall paths check reports the eight gate enables as a kind of
+their own, and fails if the freeze reaches none of them.
+
+Threshold voltage recovery
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+RVT cells charge about 13% less internal power per edge than LVT in flops and about 25% less in gates and buffers,
+at TT in the kit's views, and SLVT charges more than LVT. Release 1.3 used LVT and SLVT alone. In release 1.4 the
+flow reads the RVT views but keeps them from every repair, and the ECO stage (flow/eco.tcl with
+flow/power_recovery.tcl), on the routed layout and its extracted wires, gives each cell with setup slack to spare
+its slower twin, SLVT to LVT and LVT to RVT. It runs in passes, taking the cells whose worst slack is at least
+150, 100, 70, 50, 35 and 25 ps, and then takes swaps back along every path that ends under 15 ps of setup or under
+the 5 ps hold margin. A twin has the same outline and pins, so no wire changes. The clock network keeps its cells.
+
+Register clock gating
+~~~~~~~~~~~~~~~~~~~~~
+
+eco/lp_gating.patch puts 586 of the 683 registers that synthesis left on the ungated ``clk`` behind 30 clock gates
+of their own, each enabled by exactly the condition under which its registers can change, their reset and clear
+terms included, and with the freeze where the registers' update carries it. Every register keeps its name, width,
+reset value and next-state logic, so it takes the same value in every cycle. The groups:
+
+- the extension inverse's program (selects, program counter, instruction), state and pending flags, which move
+  only during the batch's one inversion;
+- the scheduler's indices, batch and row counters, frame phase, credits and hand-over registers, and the
+  operand preparation's selects and valids, which move only while work flows;
+- the pass sequencer's row, quotient and stall counters, the ingress and quotient stage's beat, row and buffer
+  counters, the combiner's column index and the register file's error flags;
+- the multipliers' stage valids.
+
+Registers that change in nearly every cycle, one- and two-bit flags, the APB crossing's registers, the stall
+control's copies and the synchronizers stay on the ungated clock. The scheduler and the pass sequencer take
+``scan_en`` for their gates. In the netlist 97 registers stay on the ungated ``clk``, and the spare flops add 106
+at placement.
+
+Multiplier stage register
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Five of the six base-field multipliers are busy in nearly every cycle at C = 6, and the first stage register of
+each holds the partial-product tree's three carry-save rows, 145 bits. eco/lp_multiplier.patch runs the tree one
+level further, to two rows of 114 bits, and the second stage adds two rows instead of three. That takes 31
+registers out of each multiplier's first stage, 186 in all, for one more level of 3:2 compressors in that stage.
+The deeper tree takes more SLVT cells there (7.2% of the cells at placement against 3.0%), and under load the
+cells still draw 0.20 mW less, with 0.15 mW more idle (run 23).
+
+Placement density
+~~~~~~~~~~~~~~~~~
+
+Switching power is the largest class of the cells, and it follows the wire. At the base flow's target density of
+0.55 the placer spreads the cells over most of the free core. At 0.70 (``PLACE_DENSITY``) the routed wire fell
+from 436,100 to 403,805 um and the cells' switching power by 0.2 mW, with no overflow. A density of 0.80 gave
+387,745 um of wire and no further saving, so release 1.4 places at 0.70.
+
 Verification
 ------------
 
