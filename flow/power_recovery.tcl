@@ -134,7 +134,10 @@ for {set round 0} {$round < $recovery_rounds && [setup_wns] < $recovery_margin} 
   }
 }
 # SLEW AND CAPACITANCE
-# A slower twin drives less. A swapped cell that drives a pin over its slew or capacitance limit goes back.
+# A slower twin drives less. A swapped cell that drives a pin over its slew or capacitance limit goes back. Here
+# the slew limit is 290 ps, not the cells' 320 ps, since sign-off's extraction read up to 2.3% more slew than the
+# flow's on four swapped drivers of run 25's layout.
+set_max_transition 290 [current_design]
 proc limit_violators {} {
   sta::redirect_string_begin
   report_check_types -max_slew -max_capacitance -violators

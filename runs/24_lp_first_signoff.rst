@@ -25,7 +25,8 @@ outline against release 1.3's DEF, DRC and LVS with the RVT cells, the revision 
   on long nets of the multipliers' partial-product trees and four hold buffers. The recovery judged setup and
   hold slack but not the slew and capacitance limits. It now gives back the swapped driver of every pin over a
   limit, in rounds, before the hold check. On this layout one round restored the 31 cells and left no pin over a
-  limit, with setup and hold unchanged in the flow (+10.0 and +5.9 ps).
+  limit by the flow's extraction, with setup and hold unchanged in the flow (+10.0 and +5.9 ps). Sign-off still
+  found four pins over it (run 25).
 - Mutants. The draw on the release 1.4 sources catches 25 of 30, one under the bar. Besides three of release
   1.3's four survivors, two change no port: ``presum_valid[1]`` of the operand preparation stuck at 1, which
   only makes multiplier 1's operand registers load in every cycle, and bit 15 of the pass sequencer's cleared row
@@ -35,4 +36,4 @@ outline against release 1.3's DEF, DRC and LVS with the RVT cells, the revision 
   signoff/pending, since the locked bench can't show them.
 - Power. 58.52 mW against the goal of 58.0, with 25.30 mW of cells by sign-off's groups against the target of
   24.4. It stays in signoff/pending with the levers of run 23.
-- Record. The configuration had no row in runs/signoff.csv yet; run 25 runs with ``--record``.
+- Record. The configuration had no row in runs/signoff.csv yet; runs 25 and 26 run with ``--record``.
