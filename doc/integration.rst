@@ -5,8 +5,36 @@ Hornsea-DQC is handed to chip integration as a flat ASAP7 hard macro with its ow
 These notes give what the chip must provide and what it gets. Port behaviour is in doc/interface.rst. Figures
 are from the layout of release 1.0 (run 08 in runs/, layout of commit a84fb09, signed off) unless the text names
 another run; releases 1.1 (run 10), 1.2 (run 13) and 1.3 (run 16) change only those that their sections below give,
-and the grade of release 2.0 (run 20) is described in its own section. SRAM timing and power rest on
+and the grade of release 2.0 (run 20) and the power-recovered build of release 1.4 (run 26) are described in
+their own sections. SRAM timing and power rest on
 the kit's typical-only SRAM models, so every figure that depends on them is an estimate.
+
+Release 1.4
+-----------
+
+Release 1.4 is the power-recovered build of the 1.06 GHz grade, ``hornsea_dqc_lp``, built from RTL as a full
+mask set. It takes the place of release 1.3 on new chips with no change to the chip's floorplan, fabric or power
+plan: the die (121.23 x 242.46 um), the signal pins, the pin order, the M9 power pins, the power grid and the feed
+points are release 1.3's, and sign-off holds the layout to release 1.3's final DEF for pins and outline. The
+abstract LEF has the same footprint and the same 468 signal pin shapes as release 1.3's, and each power pin keeps
+its 33 shapes (``make lp-lef-compare``). Release 1.4 is not signed off: its sign-off reads SIGNOFF OPEN, with
+the power goal and the mutant score pending (release notes, section Release 1.4).
+
+What the chip changes:
+
+- Power: 58.53 mW over the workload's steady window at TT by sign-off's power check, against 79.02 mW for
+  release 1.3 on the same window. Of the saving, 18.71 mW is the kit's SRAM clock-pin charge, an estimate of
+  its SRAM model that a compiled SRAM would mostly not show, and 1.76 mW is the standard cells'. The chip's
+  power plan should count the cells' saving only. Idle, the cells draw 1.79 mW against 2.88 mW.
+- Drop: 12.7 mV on VDD and 11.1 mV on VSS at sign-off, against 17.7 and 15.6 mV for release 1.3 on the
+  same window, so the chip's own share of the 3% falls with the block's current.
+- Views: GDS, LEF, netlist, SPEF, constraints and Liberty at SS and FF (``make lp-handoff``), read back against
+  the routed block (``make lp-handoff-check``). The layout holds RVT cells, whose LEF and GDS the kit provides.
+- Software: ID reads 0x44514306, revision 06. Every register and its behaviour are release 1.3's.
+
+What the chip keeps: ``clk`` at 943 ps with its uncertainties, ``pclk``, the port budgets in picoseconds, the stream
+protocols, the throughput of one row every max(2C, 12) cycles, and scan in eight chains at 10 ns; the tester takes
+the chain lists of release 1.4's own layout.
 
 Release 2.0
 -----------

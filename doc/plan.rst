@@ -1425,6 +1425,37 @@ Switching power is the largest class of the cells, and it follows the wire. At t
 from 436,100 to 403,805 um and the cells' switching power by 0.2 mW, with no overflow. A density of 0.80 gave
 387,745 um of wire and no further saving, so release 1.4 places at 0.70.
 
+Results and what limits them
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table:: Release 1.4 against its targets (run 26)
+   :header-rows: 1
+
+   * - Item
+     - Target
+     - Release 1.4
+   * - sign-off ``power_mw`` over the steady window
+     - at most 58.0 mW
+     - 58.53 mW, missed
+   * - cells under load, sign-off's groups
+     - at most 24.4 mW
+     - 25.30 mW, missed
+   * - cells under load, own check
+     - at most 24.5 mW
+     - 25.49 mW, missed
+   * - cells idle, own check
+     - at most 2.60 mW and 15% of load
+     - 1.79 mW, 7.01%
+   * - SRAM clock pins, the kit's model
+     -
+     - 4.16 mW (22.87 mW in release 1.3)
+
+The SRAM gates and the idle bound did what they were for. The cells' targets were missed after five kept levers
+and four rejected ones (run 23), and the goal with them. What stays is mostly the work itself: at C = 6 the five
+working multipliers and the operand preparation issue in every slot of the frame, so their registers clock in
+nearly every cycle and their trees switch with new operands, and neither analysis counts glitches that a delay
+change could remove. A further cut would need fewer registers or less logic in the multipliers themselves.
+
 Verification
 ------------
 

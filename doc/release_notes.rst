@@ -28,6 +28,10 @@ Release notes
      - 5f25613
      - the 1.2 GHz grade from RTL, built by commit 043b307
      - 20, and 21 from a clean clone with ``--release``
+   * - 1.4
+     - not released: SIGNOFF OPEN
+     - the power-recovered 1.06 GHz build from RTL, built by commit 4ba87ec
+     - 24 and 25 (failed), 26 (whole run, ``--record``)
 
 Each release is named by its commit. Release 1.0 was tagged ``v1.0`` only where it was made, and the landed
 history has no tag. Releases 1.0, 1.1 and 1.2 stay buildable from their commits and from any later one
@@ -37,6 +41,179 @@ value, the pin table, the spare clusters at placement and the reinforced grid), 
 sets it, and ``make base`` still rebuilds release 1.0's layout and checks that the final DEF is run 08's
 (SHA-256 4cd6181c8fac...). ``make eco-final`` rebuilds release 1.1's, whose final DEF is run 10's
 (063dc197de53...), and ``make metal-final`` release 1.3's (98bf77f99267...).
+
+Release 1.4
+-----------
+
+Release 1.4 is the power-recovered build of the 1.06 GHz grade, ``hornsea_dqc_lp``: the release 1.3 function
+built again from RTL at 943 ps as a full mask set, in release 1.3's die and with its signal pins, pin order,
+power pins, power grid and feed points, so that it takes release 1.3's place on new chips. The design is in
+doc/plan.rst, section Release 1.4: power recovery on the 1.06 GHz grade, and the runs in
+runs/22_release_1_3_power.rst, runs/23_power_levers.rst, runs/24_lp_first_signoff.rst,
+runs/25_lp_signoff_slew.rst and runs/26_lp_signoff.rst. It is not signed off: sign-off reads SIGNOFF OPEN,
+with the power goal and the mutant score in signoff/pending.
+
+Change
+~~~~~~
+
+- Each SRAM macro is clocked through its own clock gate, opened by the macro's access enable, the freeze
+  included.
+- 586 control registers that synthesis had left on the ungated clock sit behind 30 clock gates of their own.
+- The multipliers' first stage register keeps two carry-save rows, not three.
+- About 42,000 cells take a twin of lower threshold voltage where their paths have time (RVT, from LVT and SLVT),
+  on the routed layout, and the cells are placed at a target density of 0.70.
+- ID reads 0x44514306 (revision 06). The function is release 1.3's otherwise, bit for bit, judged by the locked
+  bench.
+
+The sources are release 1.3's with eco/lp_id.patch, eco/lp_power.patch, eco/lp_gating.patch and
+eco/lp_multiplier.patch applied after the four released patches.
+
+Power
+~~~~~
+
+Over the workload's steady window (quotients 512 to 1280 at C = 6), at TT and 943 ps, by sign-off's power check:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.3 (run 22)
+     - Release 1.4 (run 26)
+   * - ``power_mw``, with the SRAM analysis power
+     - 79.02 mW
+     - 58.53 mW (goal 58.0 mW, missed)
+   * - the same without the SRAM clock-pin term
+     - 56.15 mW
+     - 54.37 mW
+   * - SRAM clock pins, the kit's model (an estimate)
+     - 22.87 mW
+     - 4.16 mW
+   * - standard cells, sign-off's groups
+     - 27.06 mW
+     - 25.30 mW (target 24.4 mW, missed)
+   * - standard cells under load, own check
+     - 27.18 mW
+     - 25.49 mW (bound 24.5 mW, missed)
+   * - standard cells idle, own check
+     - 2.88 mW (10.59%)
+     - 1.79 mW (7.01%, bound 2.60 mW)
+
+Most of the SRAM gates' saving is an estimate of the kit's SRAM model, which charges a deselected edge as fully
+as an access, while the 28 mW of analysis power already stands for the arrays' access power. A compiled SRAM
+charges far less for a deselected edge. The standard cells' saving, 1.76 mW by sign-off's groups, is the
+figure that a chip's power plan can count.
+
+Layout
+~~~~~~
+
+- Release 1.3's pins from flow/pins_release_1_3.txt, its power grid, M8 and M9 straps and feed points as they
+  stand, and spares and the revision's read legs from the first placement, as in release 2.0.
+- Each SRAM gate sits at its macro's clock pin with a BUFx6f after it, fed from a tree net ahead of the
+  registers' mean by the gate's delay, so that the macro is clocked 10 ps before that mean.
+- Placement at a target density of 0.70.
+- The ECO stage's power recovery on the routed layout: 41,704 of the 65,899 cells are RVT, 20,428 LVT and 3,767 SLVT. The slower twins share outline and pins, so no
+  wire changed. Swapped drivers of pins within 10% of the slew limit took their first cell back.
+
+Sign-off holds the layout to release 1.3's final DEF with ``[frozen]`` keep ports, pins, pin order and outline,
+and the own abstract comparison finds the footprint and all 468 signal pins of the LEF equal to release 1.3's,
+with the same 33 shapes on each power pin.
+
+Targets and results
+~~~~~~~~~~~~~~~~~~~
+
+From run 26 (layout of commit 4ba87ec). The stall, idle-power, drop-on-VSS, spare and equivalence figures are
+from the project's own checks on the same layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Specification
+     - Release 1.4 (run 26)
+   * - Sign-off
+     - SIGNOFF PASS
+     - SIGNOFF OPEN, 28 checks passed, the power goal and the mutant bar pending
+   * - Power over the steady window, TT
+     - at most 58.0 mW
+     - 58.53 mW, missed (release 1.3: 79.02 mW)
+   * - Standard cells, sign-off's groups / own check, under load
+     - at most 24.4 / 24.5 mW
+     - 25.30 / 25.49 mW, missed (release 1.3: 27.06 / 27.18 mW)
+   * - Standard cells idle, own check
+     - at most 2.60 mW and 15% of load
+     - 1.79 mW, 7.01%
+   * - Core clock, setup at SS
+     - 943 ps
+     - +16.7 ps
+   * - Hold at FF, both modes
+     - met, no end under 5 ps
+     - +5.9 ps
+   * - Scan shift, setup at SS
+     - met
+     - +5.39 ns
+   * - Stall: freeze, setup at SS / hold at FF
+     - one cycle, no exception
+     - +71.3 / +20.1 ps, and the freeze reaches all eight SRAM gate enables
+   * - Stall: raw TREADY, setup at SS / hold at FF
+     - 470 ps budget
+     - +49.9 / +26.1 ps
+   * - Throughput at C = 6
+     - at most 12.12 cycles a row
+     - 12.000
+   * - Static drop, VDD / VSS (sign-off)
+     - at most 3%, within the block's share
+     - 1.82% (12.7 mV) / 1.58% (11.1 mV)
+   * - Static drop, own grid analysis, VDD / VSS
+     - 16.7 / 14.6 mV
+     - 12.43 / 10.93 mV
+   * - SLVT share
+     - at most 35%
+     - 5.72%
+   * - Cells, synthesized / placed
+     -
+     - 58,160 / 65,899
+   * - Final utilization
+     - under 60%
+     - 59.12%
+   * - Spares
+     - under 2% of cells and area, every site within 20 um straight and 25 um of wire
+     - 1.05% / 1.02%, 17.15 and 23.98 um
+   * - Revision
+     - each bit from its own tie cell
+     - 0x06, 8 of 8
+   * - Mutants
+     - 26 of 30, 14 of 20 in control
+     - 25 of 30, 18 of 20 (the first figure pending)
+   * - Coverage
+     - 90% lines and branches
+     - 98.3% lines, 91.8% branches
+   * - Faults
+     - each caught
+     - 1 of 1 (revision bit 1)
+   * - Final netlist against the RTL
+     - proved
+     - proved at every output and macro pin
+   * - Views read back against the routed block
+     - every port within the comparison's bounds
+     - 0 of 3 comparisons failed
+
+Known limits
+~~~~~~~~~~~~
+
+Those of release 1.3 stand. Also:
+
+- The power goal and the cells' targets are missed (doc/plan.rst, section Results and what limits them). Both
+  stay in signoff/pending and the own idle check's load bound fails, so release 1.4 is not signed off.
+- The mutant draw on the release 1.4 sources catches 25 of 30. The two survivors beyond release 1.3's change no
+  port that the locked bench can see: ``presum_valid[1]`` stuck at 1, which only changes which cycles multiplier
+  1's operand registers load, and bit 15 of the cleared row count stuck at 0, which takes a pass of 32,768 rows.
+  The clock-gate enables of eco/lp_gating.patch can also be forced to 1 with no port changing, since each
+  register keeps its own next-state logic; only power shows them.
+- Most of the SRAM gates' 18.7 mW is the kit's model of a deselected edge, an estimate that a compiled SRAM would
+  mostly not show.
+- A clean-clone ``make signoff`` has not been run for release 1.4. ``make release-digests`` rebuilt releases 1.0
+  to 1.3 and 2.0 in the working build with the final flow, and all five final DEFs equal their records
+  (runs/26/final_defs.txt).
 
 Release 2.0
 -----------

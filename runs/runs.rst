@@ -238,6 +238,24 @@ Runs
      - 0
      - 0
      - 9,764
+   * - 25 (25_lp_signoff_slew.rst)
+     - 62f791a
+     - release 1.4: whole sign-off stopped after electrical failed on four slew pins
+     - +16.7 ps
+     - 0
+     - +5.9 ps
+     - 0
+     -
+     - 9,764
+   * - 26 (26_lp_signoff.rst)
+     - 4ba87ec
+     - release 1.4: whole sign-off with --record, SIGNOFF OPEN on the power goal (58.53 mW) and the mutant bar (25 of 30); make release-digests, 5 of 5 equal; CI from a clean clone of 30a98d9, 14 of 14
+     - +16.7 ps
+     - 0
+     - +5.9 ps
+     - 0
+     - 0
+     - 9,764
 
 WNS is setup at SS and hold at FF, from sign-off's own extraction where the run reached it. Cell area is
 sign-off's, without fill, decap and taps.

@@ -53,6 +53,24 @@ hornsea_dqc_fast,setup_slack_ns,0.022915
 hornsea_dqc_fast,synth_cells,59367
 hornsea_dqc_fast,timed_endpoints,41042
 hornsea_dqc_fast,wire_length_um,434382
+hornsea_dqc_lp,bench_cycles_per_row,12
+hornsea_dqc_lp,bench_idle_end_ns,6753.8
+hornsea_dqc_lp,bench_idle_start_ns,2981.8
+hornsea_dqc_lp,bench_load_end_ns,20417.4
+hornsea_dqc_lp,bench_load_start_ns,11726.7
+hornsea_dqc_lp,cell_area_um2,9763.99
+hornsea_dqc_lp,core_area_um2,28612.5
+hornsea_dqc_lp,die_area_um2,29393.4
+hornsea_dqc_lp,excepted_endpoints,2932
+hornsea_dqc_lp,exceptions,17
+hornsea_dqc_lp,hold_slack_ns,0.005928
+hornsea_dqc_lp,max_delays_ns,10.943
+hornsea_dqc_lp,period_ns,0.943
+hornsea_dqc_lp,power_mw,58.5259
+hornsea_dqc_lp,setup_slack_ns,0.016743
+hornsea_dqc_lp,synth_cells,58160
+hornsea_dqc_lp,timed_endpoints,40394
+hornsea_dqc_lp,wire_length_um,405007
 hornsea_dqc_metal,bench_cycles_per_row,12
 hornsea_dqc_metal,bench_idle_end_ns,6753.8
 hornsea_dqc_metal,bench_idle_start_ns,2981.8
