@@ -81,8 +81,10 @@ floorplan, pin connections, power feed and the abstract LEF, which is byte for b
 - Views: the chip takes the new GDS, netlist, SPEF, constraints and timing views together, and reruns its flat
   timing with them. The views' port figures move by at most 0.18 ps against release 1.2's (release notes, Views).
 - Software: ID reads 0x44514304, revision 04. ERROR bit 6 ALPHA_ORDER (RW1C) flags an alpha load that wrote limb 1
-  (limb 3) with no limb 0 (limb 2) staged, and reads 0 before revision 04. Drivers should clear it with the other
-  flags after loading the alpha powers and treat a 1 as a load to repeat in order (doc/interface.rst).
+  (limb 3) with no limb 0 (limb 2) staged, and reads 0 before revision 04. Drivers should write limb 0 and then
+  limb 1 of each alpha_j with no write of another limb 0 between them, and likewise limbs 2 and 3, clear the flag
+  with the other flags after loading the alpha powers, and treat a 1 as a load to repeat. The flag does not compare
+  alpha indices, so a 0 does not show that this order was kept (interface specification, Register map).
 - Timing: sign-off run 16 passes with setup +34.0 ps at SS and hold +5.3 ps at FF. No end of the block is under
   the 5 ps hold margin kept for flat timing, which release 1.2 missed at three scan inputs.
 - Test: the scan chains are those of release 1.2. Three scan links run through a spare buffer or inverter pair,

@@ -106,11 +106,11 @@ waits in a two-entry buffer and then in the register of the final add until it i
 the block holds at most three. In a cycle that is not frozen (see Throughput and backpressure), the older beat of
 the buffer moves into that register when the register is empty or its value is added in the same cycle. A value
 is added in a cycle that is not frozen once the row's inverse term is ready and the output stage holds fewer than
-two quotients.
+two quotients at the start of the cycle.
 
-BUSY rises two cycles after the core takes the START write, and the stream opens in the cycle after that, or one
-cycle later when the pass before it since the last core reset had the same NUM_BATCHES. Both come before the APB
-response to START. From then until the pass ends, ``s_axis_pq_tready`` is 1 in a cycle exactly when, at the end
+BUSY rises two cycles after the core takes the START write, and both input streams open in the cycle after that, or
+one cycle later when the pass before it since the last core reset had the same NUM_BATCHES. Both come before the
+APB response to START. From then until the pass ends, ``s_axis_pq_tready`` is 1 in a cycle exactly when, at the end
 of the cycle before, fewer than NUM_BATCHES x 256 partial quotients of the pass had been taken and the buffer held
 at most one beat. A source can therefore rely on two things:
 
@@ -137,6 +137,7 @@ Throughput and backpressure
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 With all streams ready, a row takes max(2C, 12) cycles of ``clk`` in steady state (N = 3 inverter multipliers).
+Only the row rate is specified; the latency from a row to its quotient is not.
 An empty input stream stalls only its own side of the pipeline. When ``m_axis_q_tready`` falls while a quotient
 waits, the whole pipeline stops on the next cycle, with at most two quotients held at the output. Both inputs
 keep their two-entry skid buffers running, so no beat is lost or taken twice at any point of a stall.
@@ -157,13 +158,15 @@ element, so x - z has limbs (x - z_0, -z_1, -z_2, -z_3).
 APB
 ---
 
-APB4 on ``pclk``. Every access takes wait states while it crosses to the core clock, typically four to six
-``pclk`` cycles. ``pslverr`` is set with ``pready`` when an access is refused, and a refused access has no effect.
-A read returns 0 with ``pslverr``.
+APB4 on ``pclk``. Every access takes wait states while it crosses to the core clock. At the rated clocks, every
+access takes at most four ``pclk`` cycles of wait states, and the first access after ``presetn`` at most eight.
+``pslverr`` is set with ``pready`` when an access is refused, and a refused access has no effect. A read returns 0
+with ``pslverr``.
 
 An access is refused when:
 
-- the core is in reset, or its access phase starts within two ``pclk`` cycles after ``rst_n`` rises;
+- the core is in reset, or its access phase starts at the first or second ``pclk`` edge after ``rst_n`` rises
+  (at the third edge it may be refused too);
 - ``paddr[1:0]`` is not 0, or the address is not in the map;
 - it writes a read-only register, or writes with ``pstrb`` other than 4'b1111;
 - it writes NUM_COLUMNS, NUM_BATCHES, Z, S, CTRL or ALPHA while STATUS.BUSY is 1;
@@ -215,7 +218,7 @@ Register map
      - ROWS_IN
      - RO
      - 0
-     - bits 23:0, rows accepted in this pass
+     - bits 23:0, rows of this pass whose last beat has been taken
    * - 0x01C
      - QUOTIENTS_OUT
      - RO
@@ -247,8 +250,9 @@ bits read as 0 and ignore writes.
 
 ALPHA is held in two SRAMs of 64-bit words, limbs 0 and 1 in one and limbs 2 and 3 in the other. A write of limb 0
 or limb 2 is staged, and the write of limb 1 (limb 3) stores the word j with the staged limb 0 (limb 2). Software
-must therefore write limb 0 before limb 1 and limb 2 before limb 3 of each alpha_j. The staged value is the last
-limb 0 (limb 2) written, whatever its j. Only alpha_0 .. alpha_{C-1} are read by a pass.
+must write limb 0 and then limb 1 of each alpha_j with no write of another limb 0 between them, and likewise limbs
+2 and 3. The staged value is the last limb 0 (limb 2) written, whatever its j. Only alpha_0 .. alpha_{C-1} are read
+by a pass.
 
 ERROR.ALPHA_ORDER reports a load that breaks this order. It is set when a write of limb 1 is accepted and no write
 of limb 0 has been accepted since the last accepted write of limb 1, or since ``rst_n`` if there was none. Limbs 3
@@ -269,7 +273,7 @@ clears DONE, ROWS_IN and QUOTIENTS_OUT, and opens both input streams. The pass e
 transferred: BUSY clears and DONE sets.
 
 ERROR flags are sticky. Writing 1 to a flag clears it, at any time. A flag raised in the same cycle as its clear
-stays set.
+stays set. A stream error's flag is set by the time DONE reads 1.
 
 STALL_CYCLES counts the ``clk`` cycles of a pass in which the pipeline is frozen (see Throughput and
 backpressure). A cycle counts when BUSY is 1, ``m_axis_q_tvalid`` is 1 and ``m_axis_q_tready`` was 0 in the cycle
@@ -278,13 +282,13 @@ until the next START. A read while BUSY returns the count of one cycle between t
 response, never bits of two counts.
 
 ID gives the layout's revision in bits 7:0 and reads 0x44514306 in release 1.4. Revision 01 is release 1.0, which
-has no STALL_CYCLES, revision 02 is release 1.1, revision 03 is release 1.2, revision 04 is release 1.3,
-revision 05 is release 2.0, the 1.2 GHz grade, and revision 06 is release 1.4, the power-recovered 1.06 GHz
-build. Releases 2.0 and 1.4 have release 1.3's registers. On
-revision 01 an access to 0x040 is refused. Before revision 04, ERROR bit 6 reads 0 and ignores writes. Bits 31:8
-are fixed (0x445143). From revision 03 the revision byte is set by wiring: each bit is read from one of two tie
-cells, so a metal-only revision of the layout changes it, and a later revision may differ from release 1.2 in the
-byte alone. Software should read the whole byte and compare it for equality, not for a range.
+has no STALL_CYCLES, revision 02 is release 1.1, revision 03 is release 1.2, revision 04 is release 1.3, revision
+05 is release 2.0, the 1.2 GHz grade, and revision 06 is release 1.4, the power-recovered 1.06 GHz build. Releases
+2.0 and 1.4 have release 1.3's registers. The ID does not depend on the number of inverter multipliers. On revision
+01 an access to 0x040 is refused. Before revision 04, ERROR bit 6 reads 0 and ignores writes. Bits 31:8 are fixed
+(0x445143). From revision 03 the revision byte is set by wiring: each bit is read from one of two tie cells, so a
+metal-only revision of the layout changes it, and a later revision may differ from release 1.2 in the byte alone.
+Software should read the whole byte and compare it for equality, not for a range.
 
 Requests that meet
 ~~~~~~~~~~~~~~~~~~
